@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-THREADS ?= 8
+THREADS ?= 7
 PYTHON ?= python3
 REVISIONS := base reduced
 

@@ -7,6 +7,7 @@
     "rtl/clock_gate.sv",
     "rtl/sram_2p_128x64.sv",
     "rtl/sram_2p_64x64.sv",
+    "rtl/read_pair.sv",
     "rtl/slot_sequencer.sv",
     "rtl/tenant_state.sv",
     "rtl/tenant_picker.sv",

@@ -253,7 +253,12 @@ set_case_analysis 0 [get_ports scan_enable]
 # within minutes. The hold margin covers the few
 # picoseconds by which extracted wires and the level above can differ.
 repair_timing -setup -max_passes 100 -skip_last_gasp -verbose
+
+# Hold is repaired with scan_enable free, so that the shift paths into each
+# scan input get their buffers too.
+unset_case_analysis [get_ports scan_enable]
 repair_timing -hold -hold_margin 10 -verbose
+set_case_analysis 0 [get_ports scan_enable]
 
 detailed_placement
 check_placement -verbose

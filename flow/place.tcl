@@ -19,8 +19,88 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $placement_dont_use
 
+# READ TREE
+# The first gate of each bit's read tree takes both banks of a pair, so it
+# belongs at the mouth of their pin channel. Left to itself the placer pulls
+# these gates to the commit logic, and every bank's 64 read bits then cross
+# the centre column. The gates are put in the rows above each channel and
+# held there while the rest is placed around them.
+set dbu [$block getDbUnitsPerMicron]
+set half_channel [expr {round($channel_width * $dbu / 2.0)}]
+set gate_channels {}
+set channel_tops {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set channel [expr {[$box xMax] + $half_channel}]
+    } else {
+        set channel [expr {[$box xMin] - $half_channel}]
+    }
+    if {![dict exists $channel_tops $channel] || [dict get $channel_tops $channel] < [$box yMax]} {
+        dict set channel_tops $channel [$box yMax]
+    }
+    foreach iterm [$inst getITerms] {
+        if {![string match rdata_out* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+            dict lappend gate_channels [$load getInst] $channel
+        }
+    }
+}
+set channel_gates {}
+dict for {gate channels} $gate_channels {
+    set channels [lsort -unique -integer $channels]
+    if {[llength $channels] == 1} {
+        dict lappend channel_gates [lindex $channels 0] $gate
+    }
+}
+
+# Gates alternate with free sites of their own width, so that the select
+# logic fits between them.
+set held_gates {}
+dict for {channel gates} $channel_gates {
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= [dict get $channel_tops $channel] && [$box xMin] < $channel && [$box xMax] > $channel} {
+            lappend rows $row
+        }
+    }
+    set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $rows]
+    set width 0
+    foreach gate $gates {
+        incr width [expr {2 * [[$gate getMaster] getWidth]}]
+    }
+    set per_row [expr {int(ceil([llength $gates] / ceil(double($width) / ($read_gate_span * $dbu))))}]
+    for {set index 0} {$index < [llength $gates]} {incr index $per_row} {
+        set slice [lrange $gates $index [expr {$index + $per_row - 1}]]
+        set row [lindex $rows [expr {$index / $per_row}]]
+        set site_width [[$row getSite] getWidth]
+        set row_width 0
+        foreach gate $slice {
+            incr row_width [expr {2 * [[$gate getMaster] getWidth]}]
+        }
+        set origin [[$row getBBox] xMin]
+        set x [expr {$origin + (($channel - $row_width / 2 - $origin) / $site_width) * $site_width}]
+        foreach gate $slice {
+            $gate setOrient [$row getOrient]
+            $gate setLocation $x [[$row getBBox] yMin]
+            $gate setPlacementStatus LOCKED
+            lappend held_gates $gate
+            incr x [expr {2 * [[$gate getMaster] getWidth]}]
+        }
+    }
+}
+puts "read tree: [llength $held_gates] gates held beside [dict size $channel_gates] channels"
+
 # GLOBAL PLACEMENT
 global_placement -density $placement_density -timing_driven
+foreach gate $held_gates {
+    $gate setPlacementStatus PLACED
+}
 
 # SCAN CHAINS
 # Chains are cut from the flops sorted west to east, 7 equal ones on clk and

@@ -35,6 +35,10 @@ setattr -unset init
 design -save elaborated
 
 # GENERIC SYNTHESIS
+# Each bank pair's read gates stay a module of their own until they are
+# mapped. Mapped together with the rest, they are regrouped across pairs by
+# arrival time, and every bank's read data then runs to the centre.
+setattr -mod -set keep_hierarchy 1 read_pair*
 synth -top tx_scheduler -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
@@ -58,6 +62,8 @@ foreach file $liberty_files {
 }
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -D $clock_period -constr $output/abc.constr \
     {*}$liberty_arguments {*}$dont_use
+setattr -mod -unset keep_hierarchy read_pair*
+flatten
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L

@@ -54,7 +54,8 @@ module queue_bank_group
   logic [BANKS-1:0]       read_enable;
   logic [BANKS-1:0][63:0] read_data;
   logic [BANKS-1:0]       read_select;      // bank read at the last edge
-  logic [15:0][57:0]      bank_entry;
+  logic [15:0][57:0]      bank_data;
+  logic [15:0][57:0]      bank_select;
   logic [7:0][57:0]       pair_entry;
   logic [57:0]            west_low;
   logic [57:0]            west_high;
@@ -113,16 +114,28 @@ module queue_bank_group
         .write_mask    (write_mask)
       );
 
-      assign bank_entry[b] = read_data[b][57:0] & field_mask(bank_take & {3{read_select[b]}});
+      assign bank_data[b] = read_data[b][57:0];
+      assign bank_select[b] = field_mask(bank_take & {3{read_select[b]}});
     end else begin : g_absent
-      assign bank_entry[b] = '0;
+      assign bank_data[b] = '0;
+      assign bank_select[b] = '0;
     end
   end
 
   // READ TREE
-  // One AND-OR per bit beside each pin-facing pair, then two OR levels per side.
+  // One AND-OR per bit beside each pin-facing pair, then two OR levels per
+  // side. Synthesis keeps each pair's gates apart, so that the flow can place
+  // them at the pair's channel.
   for (genvar p = 0; p < 8; p++) begin : g_pair
-    assign pair_entry[p] = bank_entry[2*p] | bank_entry[2*p+1];
+    read_pair #(
+      .WIDTH (58)
+    ) u_read_pair (
+      .first_data    (bank_data[2*p]),
+      .first_select  (bank_select[2*p]),
+      .second_data   (bank_data[2*p+1]),
+      .second_select (bank_select[2*p+1]),
+      .pair_data     (pair_entry[p])
+    );
   end
 
   assign west_low = pair_entry[0] | pair_entry[1];

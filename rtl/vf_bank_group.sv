@@ -27,6 +27,7 @@ module vf_bank_group
 );
 
   localparam int BANKS = (TENANTS + 3) / 4;
+  localparam int PAIRS = (BANKS + 1) / 2;
 
   function automatic vf_entry_t field_mask(vf_fields_t fields);
     return {{3{fields.pointer}}, {17{fields.rounds}}, {20{fields.quantum}}, {22{fields.deficit}}};
@@ -55,7 +56,9 @@ module vf_bank_group
   logic [BANKS-1:0]         read_enable;
   logic [BANKS-1:0][63:0]   read_data;
   logic [BANKS-1:0]         read_select;    // bank read at the last edge
-  vf_entry_t [BANKS-1:0]    bank_entry;
+  vf_entry_t [2*PAIRS-1:0]  bank_data;
+  vf_entry_t [2*PAIRS-1:0]  bank_select;
+  vf_entry_t [PAIRS-1:0]    pair_entry;
   vf_entry_t                stage1_entry;
 
   // STAGE 2 FORWARDING
@@ -108,14 +111,35 @@ module vf_bank_group
       .write_mask    (write_mask)
     );
 
-    assign bank_entry[b] = read_data[b][61:0] & field_mask(bank_take & {4{read_select[b]}});
+    assign bank_data[b] = read_data[b][61:0];
+    assign bank_select[b] = field_mask(bank_take & {4{read_select[b]}});
+  end
+
+  // An odd bank count leaves the last pair with one bank.
+  for (genvar b = BANKS; b < 2 * PAIRS; b++) begin : g_absent
+    assign bank_data[b] = '0;
+    assign bank_select[b] = '0;
+  end
+
+  // READ PAIRS
+  // Each pin-facing pair is gated beside its channel, as in the queue banks.
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    read_pair #(
+      .WIDTH (62)
+    ) u_read_pair (
+      .first_data    (bank_data[2*p]),
+      .first_select  (bank_select[2*p]),
+      .second_data   (bank_data[2*p+1]),
+      .second_select (bank_select[2*p+1]),
+      .pair_data     (pair_entry[p])
+    );
   end
 
   // STAGE 1 ENTRY
   always_comb begin
     stage1_entry = (previous_entry & field_mask(previous_take)) | (stage3_entry & field_mask(stage3_take));
-    for (int b = 0; b < BANKS; b++) begin
-      stage1_entry = stage1_entry | bank_entry[b];
+    for (int p = 0; p < PAIRS; p++) begin
+      stage1_entry = stage1_entry | pair_entry[p];
     end
   end
 

@@ -137,6 +137,19 @@ bench:
 coverage:
 	$(SIGNOFF) signoff/tx_scheduler.toml --only coverage --out build/signoff/coverage
 
+# SIGN-OFF
+# Both revisions to GDS and views, the own checks on the final layouts, then
+# the command on each configuration. Every part runs even when an earlier one
+# fails, and the target fails if any did. An OPEN verdict exits 0.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) -j2 backend || status=1; \
+	$(MAKE) -k checks CHECKS_STAGE=6_final CHECKS_CTS=6_final CHECKS_SPEF=6_final_ss.spef || status=1; \
+	$(SIGNOFF) signoff/tx_scheduler.toml --out build/signoff/tx_scheduler || status=1; \
+	$(SIGNOFF) signoff/tx_scheduler_reduced.toml --out build/signoff/tx_scheduler_reduced || status=1; \
+	exit $$status
+
 # CI
 # The base revision is placed; the reduced one is judged on the synthesized
 # netlist, since only its outline differs.

@@ -10,7 +10,7 @@ if {![grt::have_routes]} {
 # DETAILED ROUTE
 # The router's result depends on its thread count, so the count is fixed
 # here whatever the make run was given.
-set_thread_count 4
+set_thread_count 7
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $output/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 

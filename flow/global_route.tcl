@@ -11,10 +11,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $placement_dont_use
 
 # LAYER ADJUSTMENTS
-# The overflow lies in the centre column and over the VF banks, where every
-# bank's buses meet. With 0.5 on M2, 0.3 on M3 and 0.2 above, five passes
-# left 15,600 overflowed edges there, and 11,100 with these. M2 keeps the
-# largest share for pin access.
+# M2 keeps the largest share for pin access, and M3 the next, since the
+# supply via stacks land on it at every rail under a strap.
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4-M7 0.1
@@ -25,6 +23,7 @@ set_global_routing_layer_adjustment M4-M7 0.1
 set output $::env(REV_DIR)
 set dbu [$block getDbUnitsPerMicron]
 pin_access
+file delete -force $output/grt_congestion.rpt
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $output/grt_congestion.rpt -verbose
 
 # A map of the overflow in cells of one hundredth of the width by one

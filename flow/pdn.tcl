@@ -17,7 +17,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 1.9 mA over 19. With one crossing, the via stack and up to 8 um of M4 rail
 # cost about 5 mV of the 19 mV (3%) budget. The place stage reports
 # OpenROAD's figure, which is higher because it feeds each bank's current
-# into one node.
+# into one node. Stacks onto the bank rails are 8 cuts across, which leaves
+# half of M5 and M7 under each strap to the pin escapes.
 lassign $supply_layers horizontal_layer vertical_layer
 define_pdn_grid -name core -voltage_domains CORE -pins $vertical_layer
 add_pdn_stripe -grid core -layer $rail_layer -width 0.018 -followpins
@@ -25,8 +26,12 @@ add_pdn_stripe -grid core -layer $vertical_layer -width $vertical_strap_width -p
     -spacing [expr {$vertical_strap_pitch / 2.0 - $vertical_strap_width}] -offset [expr {$vertical_strap_pitch / 4.0}]
 
 # The default via arrays break the V6 and V8 spacing rules, so every
-# connection that passes them takes an explicit cut pitch.
-add_pdn_connect -grid core -layers [list $rail_layer $vertical_layer] -cut_pitch 0.114
+# connection that passes them takes an explicit cut pitch. A stack as wide as
+# the strap lands on M3, M5 and M7 at every rail under it and closes their
+# vertical tracks there, so the stacks keep to a few cuts across. Each then
+# carries about 20 uA of cell current for about 1 mV.
+add_pdn_connect -grid core -layers [list $rail_layer $vertical_layer] -cut_pitch 0.114 \
+    -max_columns $rail_via_columns
 
 # MESH
 # M8 ties the M9 straps together. Each M8 strap lies narrow over an M1 rail
@@ -51,7 +56,7 @@ add_pdn_connect -grid mesh -layers $supply_layers -cut_pitch 0.114
 # drops a via stack onto every rail under it.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid banks -layers [list M4 $vertical_layer] -cut_pitch 0.114
+add_pdn_connect -grid banks -layers [list M4 $vertical_layer] -cut_pitch 0.114 -max_columns $bank_via_columns
 
 pdngen
 

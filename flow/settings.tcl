@@ -22,6 +22,8 @@ set vertical_strap_width 1.6
 set vertical_strap_pitch 5.4
 set supply_volts 0.63
 set macro_power {fakeregfile_128x64 0.0020 fakeregfile_64x64 0.0012}
+set rail_via_columns 2
+set bank_via_columns 8
 
 # PLACEMENT
 set placement_density 0.65

@@ -2,6 +2,7 @@ PYTHON ?= python3
 REVISIONS ?= base reduced
 CHECKS_STAGE ?= 3_place
 CHECKS_CTS ?= 4_cts
+CHECKS_SPEF ?=
 CHECKS_SYNTH ?= build/synth
 CHECKS_RTL := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard macros/*.sv))
 CHECKS_DESIGN := design.json $(sort $(wildcard macros/*.sv))
@@ -68,10 +69,11 @@ build/$(1)/checks/outline.rpt: build/$(1)/checks/outline.sha
 	$$(call checks_run,$(PYTHON) scripts/check_outline.py build/checks/$(1)/$(CHECKS_STAGE).def --revision $(1))
 
 build/$(1)/checks/clocks.sha: scripts/check_clocks.py scripts/check_clocks.tcl constraints/func.sdc constraints/shift.sdc \
-		build/$(1)/$(CHECKS_CTS).odb FORCE
+		build/$(1)/$(CHECKS_CTS).odb $(if $(CHECKS_SPEF),build/$(1)/$(CHECKS_SPEF)) FORCE
 	$$(checks_stamp)
 build/$(1)/checks/clocks.rpt: build/$(1)/checks/clocks.sha
-	$$(call checks_run,$(PYTHON) scripts/check_clocks.py build/$(1)/$(CHECKS_CTS).odb --work build/checks/$(1)/clocks)
+	$$(call checks_run,$(PYTHON) scripts/check_clocks.py build/$(1)/$(CHECKS_CTS).odb \
+		$(if $(CHECKS_SPEF),--spef build/$(1)/$(CHECKS_SPEF)) --work build/checks/$(1)/clocks)
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call checks_revision,$(revision))))
 

@@ -116,7 +116,11 @@ Stage  Path                                                                Estim
 Stage 2 binds. The read tree gates each pin-facing pair of banks with one
 AND-OR per bit beside the pair, with the bank select registered there, and
 joins the four pair results on each side in two levels of OR. A chain along
-the row would cost over 300 ps. Both debits, with and without the quantum,
+the row would cost over 300 ps. The pair gates are a module of their own
+(``read_pair``), which synthesis maps apart from the rest, because ABC
+otherwise regroups the gates across pairs by arrival time. The placement
+step finds each bank's read-data loads and holds them in the rows above the
+pair's channel while the rest is placed. Both debits, with and without the quantum,
 are computed at once and the sign of the first selects. The 16 queue banks
 are clocked about 50 ps early, which helps stage 2 and their hold and costs
 stage 1, which has room. The VF banks stay at the mean arrival because their
@@ -181,8 +185,12 @@ face their neighbours.
   along the row. A write or clear reaches every bank and a per-bank enable
   picks the target.
 * The macros block M1 to M4, so pin escapes climb to M5. Signals route on
-  M1 to M7, and power on M8 and M9 straps over M1 rails, with each macro's
-  M4 rails joined to the mesh.
+  M1 to M7, and power on M8 and M9 straps over M1 and M2 rails, with each
+  macro's M4 rails joined to the mesh.
+* The via stacks from the rails to the M9 straps are 2 cuts across, and
+  those onto the banks' M4 rails 6. Stacks as wide as the straps close the
+  vertical tracks of M3, M5 and M7 under every strap, which overflowed M3
+  across the band in run r06 (``runs/global_route_clean.rst``).
 
 Utilization is standard-cell area over the core area less the macros and
 their keep-outs. This is the definition under which the requirements' pair

@@ -2,12 +2,13 @@
 # Clock tree, routing, final layout and views for each revision. The rules
 # use REVISIONS, stamp, run, OPENROAD and PYTHON from the Makefile, so this
 # file is included after them.
-.PHONY: cts global-route route final views backend
+.PHONY: cts global-route route eco final views backend
 
 backend: final views
 cts: $(foreach revision,$(REVISIONS),build/$(revision)/4_cts.odb)
 global-route: $(foreach revision,$(REVISIONS),build/$(revision)/5_1_grt.odb)
 route: $(foreach revision,$(REVISIONS),build/$(revision)/5_2_route.odb)
+eco: $(foreach revision,$(REVISIONS),build/$(revision)/5_3_eco.odb)
 final: $(foreach revision,$(REVISIONS),build/$(revision)/6_final.odb build/$(revision)/6_final.gds)
 views: $(foreach revision,$(REVISIONS),build/$(revision)/tx_scheduler_ss.lib build/$(revision)/tx_scheduler_ff.lib \
 	build/$(revision)/tx_scheduler.lef)
@@ -41,7 +42,13 @@ build/$(1)/5_2_route.odb: build/$(1)/5_2_route.sha
 	$$(call run,detail_route,$(1))
 	@cat build/$(1)/route.rpt
 
-build/$(1)/6_final.sha: flow/final.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc build/$(1)/5_2_route.odb FORCE
+build/$(1)/5_3_eco.sha: flow/eco.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc build/$(1)/5_2_route.odb FORCE
+	$$(stamp)
+build/$(1)/5_3_eco.odb: build/$(1)/5_3_eco.sha
+	$$(call run,eco,$(1))
+	@cat build/$(1)/eco.rpt
+
+build/$(1)/6_final.sha: flow/final.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc build/$(1)/5_3_eco.odb FORCE
 	$$(stamp)
 build/$(1)/6_final.odb: build/$(1)/6_final.sha
 	$$(call run,final,$(1))

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 
-read_db $::env(REV_DIR)/5_2_route.odb
+read_db $::env(REV_DIR)/5_3_eco.odb
 set block [ord::get_db_block]
 set output $::env(REV_DIR)
 

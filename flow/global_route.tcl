@@ -70,6 +70,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $output/grt_congestion_repair.rpt
 
+# Repair aims at zero, although extraction reads about 40 ps worse (run
+# r08). Aimed 40 ps higher, it spent the SLVT cells and the sizes that the
+# routed ECO needs, and lost the gain to legalization in the full band
+# (run r09).
 estimate_parasitics -global_routing
 repair_timing -setup -verbose
 unset_case_analysis [get_ports scan_enable]

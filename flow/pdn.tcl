@@ -17,20 +17,28 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 1.9 mA over 19. With one crossing, the via stack and up to 8 um of M4 rail
 # cost about 5 mV of the 19 mV (3%) budget. The place stage reports
 # OpenROAD's figure, which is higher because it feeds each bank's current
-# into one node. Stacks onto the bank rails are 8 cuts across, which leaves
-# half of M5 and M7 under each strap to the pin escapes.
+# into one node. Stacks onto the bank rails are 6 cuts across: their M7 pad
+# is then 0.60 um wide, inside the deck's 0.64 um limit on horizontal M7
+# (M7.W.2), and half of M5 and M7 under each strap stays free for the pin
+# escapes.
 lassign $supply_layers horizontal_layer vertical_layer
 define_pdn_grid -name core -voltage_domains CORE -pins $vertical_layer
 add_pdn_stripe -grid core -layer $rail_layer -width 0.018 -followpins
+add_pdn_stripe -grid core -layer $rail_cap_layer -width 0.018 -followpins
 add_pdn_stripe -grid core -layer $vertical_layer -width $vertical_strap_width -pitch $vertical_strap_pitch \
     -spacing [expr {$vertical_strap_pitch / 2.0 - $vertical_strap_width}] -offset [expr {$vertical_strap_pitch / 4.0}]
 
+# Each M1 rail has an M2 rail over it, as in the kit's own grid. A V1 at the
+# end of a short M2 pad has no end cap, and a cell pin's V1 near its corner
+# then breaks V1.S.3, which the router does not know.
+#
 # The default via arrays break the V6 and V8 spacing rules, so every
 # connection that passes them takes an explicit cut pitch. A stack as wide as
 # the strap lands on M3, M5 and M7 at every rail under it and closes their
 # vertical tracks there, so the stacks keep to a few cuts across. Each then
 # carries about 20 uA of cell current for about 1 mV.
-add_pdn_connect -grid core -layers [list $rail_layer $vertical_layer] -cut_pitch 0.114 \
+add_pdn_connect -grid core -layers [list $rail_layer $rail_cap_layer]
+add_pdn_connect -grid core -layers [list $rail_cap_layer $vertical_layer] -cut_pitch 0.114 \
     -max_columns $rail_via_columns
 
 # MESH

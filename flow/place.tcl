@@ -207,6 +207,14 @@ foreach inst [$block getInsts] {
     }
 }
 
+# TIE CELLS
+# Synthesis shares one tie cell between every constant load, and the zero
+# bits of the selection word then hang 2.6 ns edges on a TIELOx1 that
+# spans the south edge. Each load gets a tie cell of its own beside it.
+foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+    repair_tie_fanout -max_fanout 1 [get_lib_pins */$port]
+}
+
 # REPAIR
 buffer_ports
 repair_design

@@ -17,9 +17,16 @@ r03    26d0b9b  base      placement   +6.4     0         +33.0    n/a       n/a 
 r03    26d0b9b  reduced   placement   +2.4     0         +33.0    n/a       n/a    1,999       trial_placement
 r04    scratch  base      global rt.  +0.4     0         +9.5     10,003    n/a    n/a         first_clock_tree
 r05    5cfa246  base      clock tree  +0.9     0         +9.8     n/a       n/a    n/a         first_clock_tree
+r06    scratch  base      global rt.  -1.1     -9.6      n/a      0         n/a    1,999       global_route_clean
+r07    0c028d0  base      global rt.  +0.6     0         +9.4     0         n/a    n/a         global_route_clean
+r07    0c028d0  reduced   global rt.  -3.8     -11.7     +9.6     0         n/a    n/a         global_route_clean
+r08    0c028d0  base      routed      -37.7    -5,153    +6.1     0         0      2,263       global_route_clean
+r08    0c028d0  reduced   routed      -75.4    -24,674   -0.2     0         0      n/a         global_route_clean
+r09    scratch  base      final       -52.4    -6,944    +0.5     0         0      n/a         global_route_clean
 =====  =======  ========  ==========  =======  ========  =======  ========  =====  ==========  ===============
 
-Run r01's cell area is after the scan swap. Run r04 was exploratory and is
-not rebuilt by make. Slacks of r04 and r05 are after the clock tree, with
-hold at FF. Hold at placement is with ideal
-clocks and says little.
+Run r01's cell area is after the scan swap. Runs r04 and r06 were
+exploratory and are not rebuilt by make; r06 routed the placement before
+the clock tree, and its slacks are the placement's. Slacks of r04, r05 and
+r07 are after the clock tree, with hold at FF. Hold at placement is with
+ideal clocks and says little.

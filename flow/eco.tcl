@@ -1,0 +1,91 @@
+source flow/settings.tcl
+source flow/corners.tcl
+
+read_db $::env(REV_DIR)/5_2_route.odb
+set block [ord::get_db_block]
+set output $::env(REV_DIR)
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# PARASITICS
+# The routed wires are extracted as sign-off extracts them. On r07 the two
+# gave the same worst setup slack to the tenth of a picosecond.
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $output/eco.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $output/eco.spef
+}
+
+proc slacks {} {
+    set line ""
+    foreach scene {ss ff} side {max min} check {setup hold} {
+        set scene_object [sta::find_scene $scene]
+        append line [format "  %s %s %.1f ps (%.1f)" $scene $check \
+            [expr {1e12 * [sta::worst_slack_scene $scene_object $side]}] \
+            [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene_object $side]}]]
+    }
+    return $line
+}
+set before [slacks]
+puts "before$before"
+
+# VT SWAP
+# The flavours of a cell share its footprint and pins, so a swap needs no
+# new placement or routing. OpenROAD's own repair on this database either
+# rebuilds nets from global routes that miss pins (RSZ-0074) or falls back
+# to wire-load models, so the swaps are chosen here from the extracted
+# timing. Each round takes every LVT and RVT cell on the failing paths to
+# SLVT, and SLVT stays under the specification's 28% of cells.
+set margin 2.0
+set slvt_limit 0.26
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt] || [string match TAPCELL* $name]} continue
+    incr cells
+    if {$vt eq "SL"} { incr slvt }
+}
+
+set swapped 0
+for {set round 0} {$round < 20} {incr round} {
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 2000 -endpoint_path_count 1 \
+            -slack_max [expr {$margin * 1e-12}]] {
+        foreach pin [[$path_end path] pins] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {$inst eq "NULL"} continue
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base vt]} {
+                dict set candidates $inst ${base}_ASAP7_75t_SL
+            }
+        }
+    }
+    if {![dict size $candidates]} break
+    dict for {inst master} $candidates {
+        if {$slvt + 1 > $slvt_limit * $cells} break
+        set new [[ord::get_db] findMaster $master]
+        if {$new eq "NULL"} continue
+        $inst swapMaster $new
+        incr slvt
+        incr swapped
+    }
+    puts "round $round: [dict size $candidates] candidates, $swapped swapped,[slacks]"
+    if {$slvt + 1 > $slvt_limit * $cells} break
+}
+set after [slacks]
+
+# REPORTS
+set report [open $output/eco.rpt w]
+puts $report "before$before"
+puts $report "after $after"
+puts $report [format "cells swapped to SLVT %d, SLVT %d of %d cells (%.1f%%)" $swapped $slvt $cells \
+    [expr {100.0 * $slvt / $cells}]]
+close $report
+file delete $output/eco.spef
+
+write_db $output/5_3_eco.odb
+file copy -force constraints/func.sdc $output/5_3_eco.sdc

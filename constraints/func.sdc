@@ -63,12 +63,14 @@ set_output_delay {*}$outside -min 0 $ring_outputs
 # SCAN PORTS
 # With scan_enable low the scan ports carry nothing, and this mode gives them
 # no budget. Like the resets they are bounded to one clk period instead.
-# Each scan input keeps the shift mode's hold, from the mean arrival of its
-# chain's clock, so that the flow's hold repair covers it. Chain 7 shifts on
-# ring_clk, the others on clk.
+# Each scan input, and the scan enable, keeps the shift mode's hold from the
+# mean arrival of its chain's clock, so that the flow's hold repair covers
+# it while the case analysis is lifted. Chain 7 shifts on ring_clk, the
+# others on clk.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}[at_mean_arrival clk] 0 $core_scan_inputs
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_enable]
 set_output_delay 0 -clock clk $core_scan_outputs
 set_input_delay {*}[at_mean_arrival ring_clk] 0 [get_ports {scan_in[7]}]
 set_output_delay 0 -clock ring_clk [get_ports {scan_out[7]}]

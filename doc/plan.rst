@@ -206,20 +206,22 @@ position and move down with the edge.
 Sizes
 ~~~~~
 
-The figures below are from the trial placement (runs r01 and r03 in
-``runs/``). The outline is computed by ``flow/floorplan.tcl`` from the
-synthesized cell area after the scan swap, so it follows the RTL.
+The figures below are from run r10 (``runs/``). The outline is computed by
+``flow/floorplan.tcl`` from the synthesized cell area after the scan swap,
+so it follows the RTL.
 
 =================================  ====================  ====================
 Figure                             Base                  Reduced
 =================================  ====================  ====================
-standard-cell area (synthesized)   1,931 um2             1,931 um2
+standard-cell area (synthesized)   1,920.8 um2           1,920.8 um2
+standard-cell area (placed)        2,003.7 um2           2,017.1 um2
 die                                204.12 x 51.03 um     204.12 x 48.87 um
+die area                           10,416.2 um2          9,975.3 um2
 core                               201.96 x 48.87 um     201.96 x 46.71 um
 macros (20)                        5,430.7 um2           5,430.7 um2
 channel keep-outs                  491.1 um2             491.1 um2
-utilization, synthesized area      48.9%                 55.0%
-utilization, placed area           50.5%                 56.9%
+utilization, synthesized area      48.7%                 54.7%
+utilization, placed area           50.8%                 57.4%
 =================================  ====================  ====================
 
 The macro row takes 182.32 um of the 201.96 um core width and leaves a
@@ -227,6 +229,14 @@ centre column of 19.64 um between the VF banks. The core is a whole number
 of 0.27 um rows, so the reduced revision removes 8 rows (2.16 um, 4.2% of
 the base height) rather than exactly 4%. The logic band above the macros is
 15.2 um high in the base revision and 13.1 um in the reduced one.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 6ed95a3, the last commit that changed ``rtl/``.
+The outline above is the one that this RTL gives at 50% utilization of the
+synthesized area. After the freeze an RTL change needs a reason from a
+report, a review or a failing test.
 
 Verification
 ------------

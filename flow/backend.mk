@@ -42,10 +42,12 @@ build/$(1)/5_2_route.odb: build/$(1)/5_2_route.sha
 	$$(call run,detail_route,$(1))
 	@cat build/$(1)/route.rpt
 
-build/$(1)/5_3_eco.sha: flow/eco.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc build/$(1)/5_2_route.odb FORCE
+build/$(1)/5_3_eco.sha: flow/eco.tcl flow/eco_apply.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc \
+		build/$(1)/5_2_route.odb FORCE
 	$$(stamp)
 build/$(1)/5_3_eco.odb: build/$(1)/5_3_eco.sha
 	$$(call run,eco,$(1))
+	$$(call run,eco_apply,$(1))
 	@cat build/$(1)/eco.rpt
 
 build/$(1)/6_final.sha: flow/final.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc build/$(1)/5_3_eco.odb FORCE

@@ -84,8 +84,10 @@ estimate_parasitics -placement
 # input joins the register tree where the banks' arrival comes nearest its
 # target. The queue banks are clocked early, which gives the stage 2 read
 # more time and covers their hold. The VF banks take their read address from
-# the ports, so they stay at the mean.
-set queue_advance 50.0
+# the ports, so they stay at the mean. The advance was 50 ps until run r10,
+# whose routed base layout missed stage 2 by 14 ps while stage 1 had 24 ps
+# to spare at the queue banks' read address, so it splits the difference.
+set queue_advance 68.0
 set tolerance 5.0
 set wire_delay 0.2   ;# ps per um from a tap to a driver
 
@@ -255,9 +257,10 @@ set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -max_passes 100 -skip_last_gasp -verbose
 
 # Hold is repaired with scan_enable free, so that the shift paths into each
-# scan input get their buffers too.
+# scan input get their buffers too. The margin covers the 10 to 15 ps by
+# which extraction of the routed clock wires moved hold in run r10.
 unset_case_analysis [get_ports scan_enable]
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 set_case_analysis 0 [get_ports scan_enable]
 
 detailed_placement

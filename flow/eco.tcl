@@ -87,5 +87,11 @@ puts $report [format "cells swapped to SLVT %d, SLVT %d of %d cells (%.1f%%)" $s
 close $report
 file delete $output/eco.spef
 
-write_db $output/5_3_eco.odb
-file copy -force constraints/func.sdc $output/5_3_eco.sdc
+# SWAPS
+# Extraction drops the router's patches from the database in memory, so the
+# swaps are applied to a fresh copy by flow/eco_apply.tcl.
+set list [open $output/eco_swaps.txt w]
+foreach inst [$block getInsts] {
+    puts $list [list [$inst getName] [[$inst getMaster] getName]]
+}
+close $list

@@ -77,7 +77,7 @@ global_route -end_incremental -congestion_report_file $output/grt_congestion_rep
 estimate_parasitics -global_routing
 repair_timing -setup -verbose
 unset_case_analysis [get_ports scan_enable]
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 set_case_analysis 0 [get_ports scan_enable]
 
 global_route -start_incremental

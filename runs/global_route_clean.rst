@@ -172,3 +172,37 @@ FF hold, final      n/a         +0.5
 
 The margin was taken out again. The reduced run was stopped in detailed
 routing, after its global route had ended at -9.5 ps.
+
+r10: patches kept, margin removed
+---------------------------------
+
+A second ``signoff run`` on the r09 base layout showed that the ECO stage
+had written its database after extraction, which drops the router's
+patches: 6,569 Min_Area markers on M2 in the routing check, and 9,055
+V1.M2.EN.2 markers in the deck. The ECO now writes its swap list, and
+``flow/eco_apply.tcl`` applies it to a fresh copy of the routed database.
+The same run showed that the few remaining V1.S.3 markers (5 against 46)
+and the M7 width markers (none against 131) had gone with the M2 rails and
+6-cut bank stacks, and that structure and crossings now pass. A shift-mode
+hold miss from ``scan_enable`` into the core reset synchroniser (-33 ps)
+led to a hold constraint on ``scan_enable`` in ``func.sdc`` as well.
+
+r10 then ran the whole flow again without the global-route margin:
+
+=======================  ==========  ==========
+Base, SS                 setup ps    hold ps
+=======================  ==========  ==========
+global route (estimate)  -1.1        +15.3
+extracted, before ECO    -69.1       n/a
+after 754 swaps          -14.1       -14.4
+=======================  ==========  ==========
+
+SLVT ended at 19.9% of cells; every cell left on the failing paths was
+SLVT already. The remaining stage 2 miss launches from the queue banks,
+while stage 1 into their read address kept 24.5 ps. The SS hold miss is a
+scan path, QN straight into the next flop's SI, with 63 ps of clock skew
+between a bank write-enable register and a tenant record; at FF two bank
+write enables missed by 2 and 5 ps. The reduced revision ended global
+routing at -27.8 ps and was stopped in detailed routing. The queue banks'
+clock advance went from 50 to 68 ps, and the hold margin of the clock-tree
+and global-route repairs from 10 to 15 ps, for run r11.

@@ -139,13 +139,17 @@ coverage:
 
 # SIGN-OFF
 # Both revisions to GDS and views, the own checks on the final layouts, then
-# the command on each configuration. Every part runs even when an earlier one
-# fails, and the target fails if any did. An OPEN verdict exits 0.
+# the command on each configuration. The outline check reads the placed
+# layout, since utilization is defined on the placed cells. Every part runs
+# even when an earlier one fails, and the target fails if any did. An OPEN
+# verdict exits 0.
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) -j2 backend || status=1; \
-	$(MAKE) -k checks CHECKS_STAGE=6_final CHECKS_CTS=6_final CHECKS_SPEF=6_final_ss.spef || status=1; \
+	$(MAKE) -k scan-shift reset-xcheck compare-pins check-vt-mix check-clocks \
+		CHECKS_STAGE=6_final CHECKS_CTS=6_final CHECKS_SPEF=6_final_ss.spef || status=1; \
+	$(MAKE) check-outline || status=1; \
 	$(SIGNOFF) signoff/tx_scheduler.toml --out build/signoff/tx_scheduler || status=1; \
 	$(SIGNOFF) signoff/tx_scheduler_reduced.toml --out build/signoff/tx_scheduler_reduced || status=1; \
 	exit $$status

@@ -55,7 +55,25 @@ quantum and reads the flag again, as :doc:`interface` describes.
 Hand-off views
 --------------
 
-The flow writes the GDS, a LEF abstract, the netlist, SPEF and Liberty at SS
-and FF, and the SDC of both modes for each revision under ``build/<revision>``.
-These stages exist in ``flow/backend.mk`` but have not yet produced views
-that passed sign-off, so no view is delivered yet.
+``make final views`` writes, for each revision under ``build/<revision>``:
+
+=======================================  ==========================================
+File                                     Contents
+=======================================  ==========================================
+``6_final.gds``                          layout, with the register files as their
+                                         LEF pins only
+``tx_scheduler.lef``                     abstract
+``tx_scheduler_ss.lib``,                 timing models, each written in a session
+``tx_scheduler_ff.lib``                  of its own corner
+``6_final.v``                            netlist without fill and taps
+``6_final_ss.spef``, ``6_final_ff.spef``  extracted parasitics (one rule set)
+``6_final.sdc``                          the ``func`` constraints
+=======================================  ==========================================
+
+The ``shift`` constraints are ``constraints/shift.sdc``. The timing models
+are written from an SDC without ``set_driving_cell``, so the level above
+applies its own drivers. The views of run r12 are not signed off: the misses
+that remain are listed in ``signoff/pending``. The reduced revision's pins
+match the base revision's on the south, west and east edges, and its north
+pins lie 2.16 um lower at the same x positions, so it replaces the base
+revision without a change to either neighbour's pins.

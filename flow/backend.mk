@@ -11,7 +11,7 @@ route: $(foreach revision,$(REVISIONS),build/$(revision)/5_2_route.odb)
 eco: $(foreach revision,$(REVISIONS),build/$(revision)/5_3_eco.odb)
 final: $(foreach revision,$(REVISIONS),build/$(revision)/6_final.odb build/$(revision)/6_final.gds)
 views: $(foreach revision,$(REVISIONS),build/$(revision)/tx_scheduler_ss.lib build/$(revision)/tx_scheduler_ff.lib \
-	build/$(revision)/tx_scheduler.lef)
+	build/$(revision)/tx_scheduler.lef build/$(revision)/6_final.png)
 
 # $(call corner_view,CORNER,REVISION) writes one corner's timing model in a
 # session of its own.
@@ -61,6 +61,11 @@ build/$(1)/6_final.gds: flow/gds.py build/$(1)/6_final.odb
 	@/usr/bin/time -f "$(1) gds %e s" -o build/$(1)/gds.time \
 		$(PYTHON) flow/gds.py build/$(1)/6_final.def $$@ > build/$(1)/gds.log 2>&1 \
 		|| { tail -30 build/$(1)/gds.log; exit 1; }
+
+build/$(1)/6_final_png.sha: flow/final_image.tcl build/$(1)/6_final.odb FORCE
+	$$(stamp)
+build/$(1)/6_final.png: build/$(1)/6_final_png.sha
+	$$(call run,final_image,$(1))
 
 build/$(1)/views.sha: flow/views.tcl flow/settings.tcl constraints/func.sdc build/$(1)/6_final.odb FORCE
 	$$(stamp)

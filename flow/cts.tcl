@@ -86,8 +86,9 @@ estimate_parasitics -placement
 # more time and covers their hold. The VF banks take their read address from
 # the ports, so they stay at the mean. The advance was 50 ps until run r10,
 # whose routed base layout missed stage 2 by 14 ps while stage 1 had 24 ps
-# to spare at the queue banks' read address, so it splits the difference.
-set queue_advance 68.0
+# to spare at the queue banks' read address. At 68 ps (run r11) stage 2
+# still missed by 8 ps with 29 ps left in stage 1, so it is 82 ps.
+set queue_advance 82.0
 set tolerance 5.0
 set wire_delay 0.2   ;# ps per um from a tap to a driver
 

@@ -23,10 +23,14 @@ r07    0c028d0  reduced   global rt.  -3.8     -11.7     +9.6     0         n/a 
 r08    0c028d0  base      routed      -37.7    -5,153    +6.1     0         0      2,263       global_route_clean
 r08    0c028d0  reduced   routed      -75.4    -24,674   -0.2     0         0      n/a         global_route_clean
 r09    scratch  base      final       -52.4    -6,944    +0.5     0         0      n/a         global_route_clean
+r10    6132b44  base      final       -14.1    -149      -14.4    0         0      n/a         global_route_clean
+r10    6132b44  reduced   global rt.  -27.8    -2,490    +7.8     0         n/a    n/a         global_route_clean
 =====  =======  ========  ==========  =======  ========  =======  ========  =====  ==========  ===============
 
 Run r01's cell area is after the scan swap. Runs r04 and r06 were
 exploratory and are not rebuilt by make; r06 routed the placement before
 the clock tree, and its slacks are the placement's. Slacks of r04, r05 and
 r07 are after the clock tree, with hold at FF. Hold at placement is with
-ideal clocks and says little.
+ideal clocks and says little. From r08 on, routed and final slacks are
+from extracted wires, and hold is the worst of SS and FF. DRC is the
+router's own count.

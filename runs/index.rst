@@ -25,6 +25,10 @@ r08    0c028d0  reduced   routed      -75.4    -24,674   -0.2     0         0   
 r09    scratch  base      final       -52.4    -6,944    +0.5     0         0      n/a         global_route_clean
 r10    6132b44  base      final       -14.1    -149      -14.4    0         0      n/a         global_route_clean
 r10    6132b44  reduced   global rt.  -27.8    -2,490    +7.8     0         n/a    n/a         global_route_clean
+r11    70dc271  base      final       -8.0     -50.5     +0.1     0         0      n/a         first_signoff
+r11    70dc271  reduced   final       -32.1    -152.9    -15.4    0         0      n/a         first_signoff
+r12    fcf6df8  base      sign-off    +0.5     0         -48.8    0         0      2,301.6     first_signoff
+r12    fcf6df8  reduced   sign-off    -40.2    -765.8    -7.0     0         0      2,351.5     first_signoff
 =====  =======  ========  ==========  =======  ========  =======  ========  =====  ==========  ===============
 
 Run r01's cell area is after the scan swap. Runs r04 and r06 were

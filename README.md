@@ -9,48 +9,53 @@ The block is built flat in ASAP7 from one RTL in two outline revisions:
 `base`, and `reduced`, which gives the top 4% of the height to the
 descriptor engine.
 
-![placed base revision](doc/images/base_place.png)
+![routed base revision](doc/images/base_final.png)
 
-The base revision after placement (run r03), written by `flow/image.tcl`:
-20 register files along the south edge, logic in the band above them and
-in the centre column.
+The base revision routed and filled (run r12), written by
+`flow/final_image.tcl` with the supply nets hidden: 20 register files along
+the south edge, logic in the band above them and in the centre column.
 
 ## Status
 
-The block is not signed off. The full-size RTL, the testbench, the
-reference model and the flow through placement of both revisions are in
-place. CI runs the bench and places the base revision. The clock tree
-meets setup and hold at SS and FF, but global routing still overflows in
-the centre column and stops there (`make global-route`), so there is no
-routed layout, GDS or whole `signoff run` yet, and nothing below is a
-sign-off figure. Open items stand in `signoff/pending`.
+The block is not signed off. Both revisions are built from the frozen RTL
+(commit 6ed95a3) to GDS, LEF, Liberty at SS and FF, netlist and SPEF, and
+`signoff run` has run on both (run r12). The base revision passed 27 of 28
+checks and missed only hold, on a few scan links and on `scan_enable`; the
+reduced revision passed 25 and missed setup by 40 ps, hold by a few
+picoseconds, the clock-pin slew at two flops and the slew at four pins.
+Every miss stands in `signoff/pending` with its figure and cause. The full
+runs were made before those rows were written and read FAIL; with the rows,
+`signoff run --only` on the failing checks of the same layouts reads OPEN.
+The table below gives the main figures. CI runs the bench with mutants
+and coverage and places the base revision.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| selections | 3 cycles each | 3.000 | bench `workload`, commit 1f89c50 |
-| doorbells, returns | 3 cycles each | 3.000, 3.000 | bench `workload`, commit 1f89c50 |
-| doorbell to `select_valid`, idle block | 10 cycles | 7 | bench `latency`, commit 1f89c50 |
-| doorbells under ring load | | 3.047 cycles | bench `ring`, commit 1f89c50 |
-| RTL line and branch coverage | 90% | 99.3%, 99.2% | `make coverage`, commit 3b45c0c |
-| mutants caught | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `make bench`, commit 26d0b9b |
-| `clk` setup at SS, placed, ideal clocks | 0 ps | +6.4 base, +2.4 reduced | run r03, commit 26d0b9b |
-| `clk` setup and hold after routing, SS and FF | 0 ps | not run | |
-| SLVT share of cells | 28% | 14.9% base, 15.0% reduced | run r03 |
-| utilization, base | 50% | 48.9% synthesized, 50.5% placed | run r03 |
-| utilization, reduced | about 54% | 55.0% synthesized, 56.9% placed | run r03 |
-| outline, base | 4:1 | 204.12 x 51.03 um (4.00:1) | run r03 |
-| reduced north cut | 4% of height | 2.16 um (4.2%, 8 rows) | run r03 |
-| static IR drop per rail | 3% | 2.3% VDD, 1.4% VSS, banks only (estimate) | run r03, `place_ir.rpt` |
-| global route overflow | 0 | about 11,600 tracks, centre column | `flow/global_route.tcl`, record `runs/first_clock_tree.rst` |
-| clock tree, base: setup SS, hold FF, skew | 0 ps, 0 ps | +0.9 ps, +9.8 ps, 51 ps | run r05, commit 5cfa246 |
-| DRC, LVS, routing, antennas | clean | not run | |
+| selections | 3 cycles each | 3.000 | bench `workload`, commit 6ed95a3 |
+| doorbells, returns | 3 cycles each | 3.000, 3.000 | bench `workload`, commit 6ed95a3 |
+| doorbell to `select_valid`, idle block | 10 cycles | 7 | bench `latency`, commit 6ed95a3 |
+| doorbells under ring load | | 3.047 cycles | bench `ring`, commit 6ed95a3 |
+| RTL line and branch coverage | 90% | 99.3% lines, 99.2% branches | `signoff run`, run r12 |
+| mutants caught | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `signoff run`, run r12 |
+| `clk` setup, SS, extracted | 0 ps | +0.5 ps base, -40.2 ps reduced | `signoff run`, run r12 |
+| hold, SS, TT and FF, both modes | 0 ps | -48.8 ps base (shift, `scan_enable`), -7.0 ps reduced | `signoff run`, run r12 |
+| slew, capacitance, fanout | Liberty and SDC | clean base; reduced 4 pins at up to 0.361 ns against 0.32 | `signoff run`, run r12 |
+| clock-pin slew at TT | 60 ps | 45.4 ps base; 66.9 ps reduced (2 pins) | `signoff run`, run r12 |
+| SLVT share of cells | 28% | 19.5% base, 20.7% reduced | `check_vt_mix.py`, run r12 |
+| utilization, base | 50% | 48.7% synthesized, 50.8% placed | run r10 |
+| utilization, reduced | about 54% | 54.7% synthesized, 57.4% placed | run r10 |
+| outline, base | 4:1 | 204.12 x 51.03 um (4.00:1), 10,416.2 um2 | run r10 |
+| outline, reduced | top 4% of the height removed | 204.12 x 48.87 um, 9,975.3 um2 (8 rows, 2.16 um, 4.2%) | run r10 |
+| static IR drop per rail | 3% | 2.61% base, 2.61% reduced (estimate) | `signoff run`, run r12 |
+| global route overflow | 0 | 0, both revisions | run r12 |
+| DRC, LVS, routing | clean | clean, both revisions (the deck on 36 of 126 windows) | `signoff run`, run r12 |
+| pin comparison between revisions | kept edges unchanged | south 68, west 31, east 26 unchanged; north 34 moved down 2.16 um | `compare_pins.py`, run r12 |
 
-Bank timing rests on the register files' typical-only Liberty and is an
-estimate. The IR figure counts only the banks' stated power, fed along the
-M9 straps, with no standard-cell activity.
+Bank timing and power rest on the register files' typical-only Liberty
+and are estimates. How each figure came about is in `runs/`.
 
-`signoff run --early` passes on the placed base revision. On the
-synthesized netlist of the reduced revision it leaves one `tool:` row open
+The placed netlist passes `signoff run --early` on the base revision. On
+the synthesized netlist of the reduced revision one `tool:` row stays open
 in `signoff/pending`: the command judges the scan-port bounds before the
 chains exist, which its own help says it does not do. The placed base
 revision, where the chains are stitched, stands in for that item.
@@ -63,8 +68,9 @@ revision, where the chains are stitched, stands in for that item.
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` on the RTL |
 | `make synth` | Yosys synthesis to `build/synth/tx_scheduler.v` |
 | `make place` | scan, floorplan, power grid and placement of both revisions |
-| `make cts`, `make global-route`, `make route`, `make final`, `make views` | later stages of both revisions |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make views` | later stages of both revisions |
 | `make checks` | own checks: scan shift, reset X check, pin comparison, Vt mix, outline, clocks |
+| `make signoff` | both revisions from a clean checkout to GDS and views, the own checks on the final layouts, and `signoff run` on both configurations (about 90 minutes on 15 cores) |
 | `make ci` | what CI runs: model, bench with mutants, base placement, floorplan and own-check negative cases, early sign-off |
 
 The test command is `bash .ci/run`. It installs what it needs and runs

@@ -76,5 +76,8 @@ edges, and the north pins moved down 2.16 um at the same x
 (``compare_pins.py`` on the final DEFs). All own checks on the final
 layouts passed except the outline check's utilization for the reduced
 revision (57.4% placed, 54.7% synthesized), which is listed. The pending
-rows were written after these runs; with them, ``signoff run --only`` on
-the failing checks reads OPEN for both revisions.
+rows were written after these runs. A second full ``signoff run`` of both
+layouts with the rows in place read SIGNOFF OPEN: 28 checks passed and
+slack open for the base revision, 26 passed and slack, clocks and
+electrical open for the reduced one, with the record check now comparing
+against ``runs/signoff.csv``.

@@ -23,9 +23,10 @@ The block is not signed off. Both revisions are built from the frozen RTL
 checks and missed only hold, on a few scan links and on `scan_enable`; the
 reduced revision passed 25 and missed setup by 40 ps, hold by a few
 picoseconds, the clock-pin slew at two flops and the slew at four pins.
-Every miss stands in `signoff/pending` with its figure and cause. The full
-runs were made before those rows were written and read FAIL; with the rows,
-`signoff run --only` on the failing checks of the same layouts reads OPEN.
+Every miss stands in `signoff/pending` with its figure and cause, and a
+full `signoff run` of each revision's r12 layout, with those rows, reads
+SIGNOFF OPEN (base: 28 checks passed, slack open; reduced: 26 passed,
+slack, clocks and electrical open).
 The table below gives the main figures. CI runs the bench with mutants
 and coverage and places the base revision.
 

@@ -90,3 +90,10 @@ max = 3.0
 [[goal]]
 figure = "bench_doorbell_to_select_cycles"
 max = 10.0
+
+# OUTLINE
+# 204.12 x 48.87 um, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+min = 9975.0
+max = 9975.7

@@ -8,7 +8,9 @@ export FLOW_HOME
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 RTL := $(sort $(wildcard rtl/*.sv))
 SYNTH := build/synth
-COMMON := flow/libraries.tcl flow/settings.tcl
+SETTINGS_FLOORPLAN := flow/settings/floorplan.tcl
+SETTINGS_POWER := $(SETTINGS_FLOORPLAN) flow/settings/power.tcl
+SETTINGS_PLACE := $(SETTINGS_POWER) flow/settings/place.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: flow synth scan floorplan pdn place images constraints check-floorplan test-check-floorplan \
@@ -47,7 +49,7 @@ define run
 endef
 
 # SYNTHESIS
-$(SYNTH)/synth.sha: flow/synth.tcl flow/settings.tcl $(RTL) FORCE
+$(SYNTH)/synth.sha: flow/synth.tcl flow/settings/synth.tcl $(RTL) FORCE
 	$(stamp)
 
 $(SYNTH)/tx_scheduler.v: $(SYNTH)/synth.sha
@@ -61,23 +63,23 @@ $(SYNTH)/tx_scheduler.v: $(SYNTH)/synth.sha
 # Both revisions run the same scripts. The reduced one derives its outline
 # from the base computation inside flow/floorplan.tcl.
 define revision_rules
-build/$(1)/1_scan.sha: flow/scan.tcl $(COMMON) $(SYNTH)/tx_scheduler.v FORCE
+build/$(1)/1_scan.sha: flow/scan.tcl flow/libraries.tcl $(SYNTH)/tx_scheduler.v FORCE
 	$$(stamp)
 build/$(1)/1_scan.odb: build/$(1)/1_scan.sha
 	$$(call run,scan,$(1))
 
-build/$(1)/2_1_floorplan.sha: flow/floorplan.tcl $(COMMON) build/$(1)/1_scan.odb FORCE
+build/$(1)/2_1_floorplan.sha: flow/floorplan.tcl flow/libraries.tcl $(SETTINGS_FLOORPLAN) build/$(1)/1_scan.odb FORCE
 	$$(stamp)
 build/$(1)/2_1_floorplan.odb: build/$(1)/2_1_floorplan.sha
 	$$(call run,floorplan,$(1))
 	@cat build/$(1)/floorplan.rpt
 
-build/$(1)/2_2_pdn.sha: flow/pdn.tcl $(COMMON) build/$(1)/2_1_floorplan.odb FORCE
+build/$(1)/2_2_pdn.sha: flow/pdn.tcl flow/libraries.tcl $(SETTINGS_POWER) build/$(1)/2_1_floorplan.odb FORCE
 	$$(stamp)
 build/$(1)/2_2_pdn.odb: build/$(1)/2_2_pdn.sha
 	$$(call run,pdn,$(1))
 
-build/$(1)/3_place.sha: flow/place.tcl $(COMMON) constraints/func.sdc build/$(1)/2_2_pdn.odb FORCE
+build/$(1)/3_place.sha: flow/place.tcl flow/libraries.tcl $(SETTINGS_PLACE) constraints/func.sdc build/$(1)/2_2_pdn.odb FORCE
 	$$(stamp)
 build/$(1)/3_place.odb: build/$(1)/3_place.sha
 	$$(call run,place,$(1))
@@ -89,12 +91,12 @@ build/$(1)/3_place_png.sha: flow/image.tcl build/$(1)/3_place.odb FORCE
 build/$(1)/3_place.png: build/$(1)/3_place_png.sha
 	$$(call run,image,$(1))
 
-build/$(1)/modes_func.sha: flow/modes.tcl $(COMMON) constraints/func.sdc build/$(1)/3_place.odb FORCE
+build/$(1)/modes_func.sha: flow/modes.tcl flow/libraries.tcl constraints/func.sdc build/$(1)/3_place.odb FORCE
 	$$(stamp)
 build/$(1)/modes_func.rpt: build/$(1)/modes_func.sha
 	$$(call run,modes,$(1),func)
 
-build/$(1)/modes_shift.sha: flow/modes.tcl $(COMMON) constraints/shift.sdc build/$(1)/3_place.odb FORCE
+build/$(1)/modes_shift.sha: flow/modes.tcl flow/libraries.tcl constraints/shift.sdc build/$(1)/3_place.odb FORCE
 	$$(stamp)
 build/$(1)/modes_shift.rpt: build/$(1)/modes_shift.sha
 	$$(call run,modes,$(1),shift)

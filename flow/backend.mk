@@ -23,26 +23,26 @@ define corner_view
 endef
 
 define backend_rules
-build/$(1)/4_cts.sha: flow/cts.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc build/$(1)/3_place.odb FORCE
+build/$(1)/4_cts.sha: flow/cts.tcl flow/corners.tcl $(SETTINGS_PLACE) constraints/func.sdc build/$(1)/3_place.odb FORCE
 	$$(stamp)
 build/$(1)/4_cts.odb: build/$(1)/4_cts.sha
 	$$(call run,cts,$(1))
 	@head -4 build/$(1)/cts_clocks.rpt
 	@grep -h worst build/$(1)/cts_timing.rpt
 
-build/$(1)/5_1_grt.sha: flow/global_route.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc build/$(1)/4_cts.odb FORCE
+build/$(1)/5_1_grt.sha: flow/global_route.tcl flow/corners.tcl flow/settings/place.tcl constraints/func.sdc build/$(1)/4_cts.odb FORCE
 	$$(stamp)
 build/$(1)/5_1_grt.odb: build/$(1)/5_1_grt.sha
 	$$(call run,global_route,$(1))
 	@grep -h worst build/$(1)/grt_timing.rpt
 
-build/$(1)/5_2_route.sha: flow/detail_route.tcl flow/settings.tcl build/$(1)/5_1_grt.odb FORCE
+build/$(1)/5_2_route.sha: flow/detail_route.tcl flow/settings/place.tcl build/$(1)/5_1_grt.odb FORCE
 	$$(stamp)
 build/$(1)/5_2_route.odb: build/$(1)/5_2_route.sha
 	$$(call run,detail_route,$(1))
 	@cat build/$(1)/route.rpt
 
-build/$(1)/5_3_eco.sha: flow/eco.tcl flow/eco_apply.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc \
+build/$(1)/5_3_eco.sha: flow/eco.tcl flow/eco_apply.tcl flow/corners.tcl constraints/func.sdc \
 		build/$(1)/5_2_route.odb FORCE
 	$$(stamp)
 build/$(1)/5_3_eco.odb: build/$(1)/5_3_eco.sha
@@ -50,7 +50,7 @@ build/$(1)/5_3_eco.odb: build/$(1)/5_3_eco.sha
 	$$(call run,eco_apply,$(1))
 	@cat build/$(1)/eco.rpt
 
-build/$(1)/6_final.sha: flow/final.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc build/$(1)/5_3_eco.odb FORCE
+build/$(1)/6_final.sha: flow/final.tcl flow/corners.tcl constraints/func.sdc build/$(1)/5_3_eco.odb FORCE
 	$$(stamp)
 build/$(1)/6_final.odb: build/$(1)/6_final.sha
 	$$(call run,final,$(1))
@@ -67,7 +67,7 @@ build/$(1)/6_final_png.sha: flow/final_image.tcl build/$(1)/6_final.odb FORCE
 build/$(1)/6_final.png: build/$(1)/6_final_png.sha
 	$$(call run,final_image,$(1))
 
-build/$(1)/views.sha: flow/views.tcl flow/settings.tcl constraints/func.sdc build/$(1)/6_final.odb FORCE
+build/$(1)/views.sha: flow/views.tcl constraints/func.sdc build/$(1)/6_final.odb FORCE
 	$$(stamp)
 build/$(1)/tx_scheduler_ss.lib: build/$(1)/views.sha
 	$$(call corner_view,ss,$(1))

@@ -1,4 +1,5 @@
-source flow/settings.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/place.tcl
 source flow/corners.tcl
 
 read_db $::env(REV_DIR)/3_place.odb

@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source flow/settings/place.tcl
 
 read_db $::env(REV_DIR)/5_1_grt.odb
 set output $::env(REV_DIR)

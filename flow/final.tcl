@@ -1,4 +1,3 @@
-source flow/settings.tcl
 source flow/corners.tcl
 
 read_db $::env(REV_DIR)/5_3_eco.odb

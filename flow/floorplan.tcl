@@ -1,5 +1,5 @@
 source flow/libraries.tcl
-source flow/settings.tcl
+source flow/settings/floorplan.tcl
 set revision $::env(REV)
 
 read_db $::env(REV_DIR)/1_scan.odb
@@ -40,9 +40,8 @@ foreach index {8 10 12 14} {
 }
 
 # OUTLINE
-# Utilization is cell area over the core less the banks and their channels.
-# The base core solves (4 h - 2 m) (h - 2 m) = free area / utilization + banks
-# + channels for the die height h at a 4:1 aspect, rounded up to whole rows.
+# The outline is fixed in the settings. The cell and channel areas are
+# summed here for the report, and the macro row must fit the core.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -71,25 +70,22 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [microns [$site getHeight]]
 
-set core_target [expr {$cell_area / $utilization + $macro_area + $channel_area}]
-set m $core_margin
-set a $aspect_ratio
-set b [expr {-2.0 * $m * ($a + 1.0)}]
-set c [expr {4.0 * $m * $m - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_rows [expr {int(ceil(($die_height - 2.0 * $m) / $row_height))}]
-set base_die_height [expr {$core_rows * $row_height + 2.0 * $m}]
-set die_width [expr {$a * $base_die_height}]
-
-# The reduced revision loses whole rows, about 4% of the base height, at the
-# north edge. Everything below the cut stays where the base put it.
-set cut_rows [expr {int(round($reduced_cut * $base_die_height / $row_height))}]
-set cut [expr {$cut_rows * $row_height}]
+# Both heights must give whole rows, and everything below the cut stays
+# where the base revision puts it.
+set cut [expr {$base_die_height - $reduced_die_height}]
+set cut_rows [expr {int(round($cut / $row_height))}]
+foreach height [list $base_die_height $reduced_die_height] {
+    set rows [expr {($height - 2.0 * $core_margin) / $row_height}]
+    if {abs($rows - round($rows)) > 1e-6} {
+        error "a die height of $height um does not give whole rows of $row_height um"
+    }
+}
 if {$revision eq "reduced"} {
-    set die_height [expr {$base_die_height - $cut}]
+    set die_height $reduced_die_height
 } else {
     set die_height $base_die_height
 }
+set m $core_margin
 
 set core_left $m
 set core_bottom $m

@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source flow/settings/place.tcl
 source flow/corners.tcl
 
 read_db $::env(REV_DIR)/4_cts.odb

@@ -1,5 +1,6 @@
 source flow/libraries.tcl
-source flow/settings.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/power.tcl
 
 read_db $::env(REV_DIR)/2_1_floorplan.odb
 

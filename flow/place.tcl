@@ -1,5 +1,7 @@
 source flow/libraries.tcl
-source flow/settings.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/power.tcl
+source flow/settings/place.tcl
 
 read_db $::env(REV_DIR)/2_2_pdn.odb
 set block [ord::get_db_block]

@@ -1,5 +1,5 @@
 yosys -import
-source flow/settings.tcl
+source flow/settings/synth.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set output $::env(SYNTH_DIR)

@@ -1,4 +1,3 @@
-source flow/settings.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # CORNER

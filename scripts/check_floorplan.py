@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import pathlib
 import re
 import sys
 
@@ -23,10 +24,13 @@ class Failures(list):
             self.append(message)
 
 
-def read_settings(path):
+def read_settings(folder):
     settings = {}
-    with open(path) as file:
-        for line in file:
+    paths = sorted(pathlib.Path(folder).glob("*.tcl"))
+    if not paths:
+        raise OSError(f"no settings under {folder}")
+    for path in paths:
+        for line in path.read_text().splitlines():
             match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
             if match:
                 value = match.group(2)
@@ -94,10 +98,11 @@ def check_utilization(design, channel_area, failures):
 
 def check_pins(design, settings, centre, failures):
     die = design["die"]
-    height = die[3] - die[1]
-    if design["revision"] == "base":
-        height *= 1.0 - float(settings["reduced_cut"])
-    side_limit = die[1] + height - float(settings["core_margin"])
+    outline = (float(settings["die_width"]), float(settings[f"{design['revision']}_die_height"]))
+    failures.check(abs(die[2] - die[0] - outline[0]) < 1e-3 and abs(die[3] - die[1] - outline[1]) < 1e-3,
+                   f"die is {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, the settings give "
+                   f"{outline[0]:.3f} x {outline[1]:.3f}")
+    side_limit = die[1] + float(settings["reduced_die_height"]) - float(settings["core_margin"])
     names = set()
     spans = {"north": [], "south": []}
     for pin in design["pins"]:
@@ -150,7 +155,7 @@ def check_layers(settings, failures):
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed revision to the floorplan and scan targets.")
     parser.add_argument("report", help="3_place.json written by flow/floorplan_report.tcl")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", default="flow/settings", help="folder of the flow's settings")
     arguments = parser.parse_args()
 
     try:

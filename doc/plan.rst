@@ -248,17 +248,34 @@ latency, neighbouring slots, shares, resets, ring, back-pressure, the review
 hazards and three random seeds. The Python model in ``model/`` follows the
 same frame order and has its own unit tests.
 
-Mutation testing by ``signoff`` (seed 0) leaves these survivors, which the
-bench does not yet catch:
+Mutation testing by ``signoff`` (seed 0) catches 47 of the 50 drawn
+mutants: 28 of 30 over all modules and 19 of 20 in control logic.
 
-* an inverted clock at one tenant's deficit clock gate, which a zero-delay
-  simulation cannot tell apart from the true clock;
-* a queue bank write enable stuck at 1 when no field is written, which
-  writes with an all-zero mask and changes nothing;
-* the queue banks' read enable stuck at 1, which reads rows that no
-  operation uses;
-* one term of the forced ring write condition in ``slot_sequencer``.
+The ring case holds every slot busy and leaves slot 2 free in one chosen
+frame after each ring write, in every frame from 18 to 38 after the write
+comes back accepted, twice over. Once in the sweep the free slot falls in
+the last frame of the write's 32 frames of waiting. The write must take it
+and leave the next slot 0 to the doorbell. This kills the mutant in
+``slot_sequencer`` that forces slot 0 even after the write has taken slot 2.
 
-The first three change no output in a zero-delay RTL simulation. The last is
-a weakness of the ring-under-load case and needs a test that holds every
-slot busy while two writes wait.
+The three survivors change no port in any run that :doc:`interface` allows.
+These arguments are read from the RTL and the interface; no proof or
+simulation backs them.
+
+* The inverted clock at tenant 8's deficit clock gate writes that tenant's
+  deficit flops at the falling edge of the stage 3 cycle instead of at the
+  rising edge that ends it. Their data and enable come only from flops (the
+  stage 3 deficit and the synchronised reset), so the value written is the
+  same. In the half cycle in which the flops differ, a stage 2 read of that
+  tenant takes the stage 3 deficit through the forwarding multiplexer, and
+  no other logic reads them. With ``scan_enable`` at 1 the difference
+  reaches the state, but the RTL has no scan chains, which the flow adds.
+* The queue bank write enable stuck at 1 also writes the addressed row in
+  cycles that have no field to write. The mask is then all zero, so the row
+  keeps its contents, and the read port never returns data written in the
+  same cycle.
+* The queue banks' read enable stuck at 1 reads a row for every operation.
+  The read tree passes only the bank read in the cycle before, so an extra
+  read reaches only stage 2 of a doorbell, a ring write or an empty slot.
+  Those commits use no field of the queue entry (a doorbell writes the head
+  length, a ring write the quantum). Selections and returns read as before.

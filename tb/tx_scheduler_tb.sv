@@ -189,6 +189,7 @@ module tx_scheduler_tb;
   int          length_profile = 0;     // 0 packet mix, 1 full range, 2 fixed
   int          fixed_length = 1500;
   int          return_profile = 0;     // 0 small corrections, 1 full range, 2 zero
+  longint      return_gap_frame = -1;  // frame whose slot 2 the source leaves free
   logic [31:0] doorbell_pending[$];
   logic [31:0] return_pending[$];
   logic [31:0] recent_selections[$];
@@ -610,7 +611,10 @@ module tx_scheduler_tb;
 
       // return source
       if (!s_rv || return_taken) begin
-        if (return_pending.size() > 0) begin
+        if (in_run && (slot == 2 ? frame + 1 : frame) == return_gap_frame) begin
+          next_return_valid = 1'b0;
+          next_return_data = random.next();
+        end else if (return_pending.size() > 0) begin
           next_return_valid = 1'b1;
           next_return_data = return_pending.pop_front() | {4'(random.next()), 28'h0};
         end else if (return_rate > 0 && random.chance(return_rate)) begin

@@ -716,6 +716,37 @@
     settle_writes();
     $display("ring with slot 0 free now and then: %0d of 30 writes took slot 0", forced_slots - forced_start);
 
+    // One free slot 2 in each frame around the end of a write's 32 frames of
+    // waiting, twice over, because the copy moves by a frame with the clock
+    // phase. A write that takes the free slot 2 leaves the next slot 0 to the
+    // doorbell.
+    doorbell_rate = 100;
+    return_rate = 100;
+    wait_frames(40);
+    begin
+      int taken_free;
+      int taken_forced;
+      taken_free = 0;
+      taken_forced = 0;
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int offset = 18; offset <= 38; offset++) begin
+          int id;
+          longint forced_before;
+          id = ids[random.range(0, ids.size() - 1)];
+          forced_before = forced_slots;
+          ring_write(LEVEL_QUEUE, id, model().quantum(LEVEL_QUEUE, id));
+          return_gap_frame = frame + offset;
+          wait_frames(offset + 42);
+          if (forced_slots - forced_before > 1) fail("one ring write took more than one slot 0");
+          if (forced_slots == forced_before) taken_free++;
+          else taken_forced++;
+        end
+      end
+      return_gap_frame = -1;
+      $display("ring with one free slot 2 near the bound: %0d writes took it, %0d took slot 0", taken_free, taken_forced);
+      if (taken_free == 0 || taken_forced == 0) fail("bench: free slot 2 sweep did not straddle the 32-frame bound");
+    end
+
     // every new value landed on its own node
     quiesce();
     foreach (spare[i]) probe_node(LEVEL_QUEUE, spare[i]);

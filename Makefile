@@ -79,7 +79,7 @@ build/$(1)/2_2_pdn.sha: flow/pdn.tcl flow/libraries.tcl $(SETTINGS_POWER) build/
 build/$(1)/2_2_pdn.odb: build/$(1)/2_2_pdn.sha
 	$$(call run,pdn,$(1))
 
-build/$(1)/3_place.sha: flow/place.tcl flow/libraries.tcl $(SETTINGS_PLACE) constraints/func.sdc build/$(1)/2_2_pdn.odb FORCE
+build/$(1)/3_place.sha: flow/place.tcl flow/scan_order.tcl flow/layer_rc.tcl flow/libraries.tcl $(SETTINGS_PLACE) constraints/func.sdc build/$(1)/2_2_pdn.odb FORCE
 	$$(stamp)
 build/$(1)/3_place.odb: build/$(1)/3_place.sha
 	$$(call run,place,$(1))
@@ -150,7 +150,7 @@ signoff:
 	@status=0; \
 	$(MAKE) -j2 backend || status=1; \
 	$(MAKE) -k scan-shift reset-xcheck compare-pins check-vt-mix check-clocks \
-		CHECKS_STAGE=6_final CHECKS_CTS=6_final CHECKS_SPEF=6_final_ss.spef || status=1; \
+		CHECKS_STAGE=6_final CHECKS_CTS=6_final CHECKS_SPEF=6_final_ss.spef CHECKS_CHAINS=cts_scan_chains.rpt || status=1; \
 	$(MAKE) check-outline || status=1; \
 	$(SIGNOFF) signoff/tx_scheduler.toml --out build/signoff/tx_scheduler || status=1; \
 	$(SIGNOFF) signoff/tx_scheduler_reduced.toml --out build/signoff/tx_scheduler_reduced || status=1; \

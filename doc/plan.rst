@@ -154,7 +154,33 @@ synchroniser. A ring reset needs nothing from ``clk``.
 Scan is full. The flow swaps every flop for a scan flop and stitches 8
 chains by location from west to east, 7 on ``clk`` and 1 on ``ring_clk``,
 so no chain crosses a domain. Clock gates take ``scan_enable`` as their test
-enable.
+enable. The chains are stitched once at placement, so that placement sees
+their nets, and again once the clock tree exists, leaf cluster by leaf
+cluster from west to east. A link then joins flops of one leaf or of
+neighbouring leaves, and the hold repair after the tree buffers the rest.
+Chain lengths and cut points do not change between the two.
+
+``scan_enable`` has a buffer tree of its own, built with the clock tree: a
+root by the west pin, a trunk along the middle of the logic band with one
+stage every 20 um, and leaf buffers of at most 24 loads. Its delay to every
+load must exceed the clock lateness at that load, since the port's hold
+counts from the mean clock arrival, and the flow adds delay cells at the
+root until hold at both corners has 30 ps to spare. Shift-mode setup has
+nearly the whole 10 ns period, so the delay costs nothing.
+
+Each clock tree starts at a buffer beside its west pin. A register further
+than 30 um from its leaf driver after the tree is built is moved to a
+buffer of its own beside it, fed from the nearest buffer of its tree. The
+ring reset synchroniser by the west pin is fed this way from the
+``ring_clk`` root, about 100 ps ahead of the ring node, which the 10 ns
+period and hold repair absorb.
+
+The clock trunks get no non-default rule (``-apply_ndr none``). The hold
+misses of the first sign-off came from the extracted length of the clock
+wires between two flops, not from their width or spacing, so a wider rule
+would not have removed them, and it would take tracks from the M4 and M6
+buses that cross the same band. Double spacing on the trunk is the first
+change to try if extracted clock skew grows again.
 
 Floorplan
 ---------
@@ -206,9 +232,22 @@ position and move down with the edge.
 Sizes
 ~~~~~
 
-The figures below are from run r10 (``runs/``). The outline is computed by
-``flow/floorplan.tcl`` from the synthesized cell area after the scan swap,
-so it follows the RTL.
+The figures below are from run r10 (``runs/``). The outline was derived
+from the synthesized cell area after the scan swap, 1,920.8 um2: at 50%
+utilization and 4:1 the base core solves (4h - 2m)(h - 2m) = cell area /
+0.5 + macros + channels for the die height h with the core margin m of
+1.08 um, rounded up to whole 0.27 um rows (181), which gives 51.03 um and a
+width of 204.12 um. Since the RTL freeze these figures stand in
+``flow/settings/floorplan.tcl`` as fixed numbers, equal to the locked
+outline, so that no later synthesis moves the outline or a pin.
+
+The outline check (``scripts/check_outline.py``) holds the placed figure,
+the standard cells in the placed layout, because utilization is defined on
+the cells that occupy the rows. The floorplan check in CI holds the
+synthesized figure, from which the outline was sized. The reduced revision
+passes the second and misses the first (57.4% against the check's 52 to
+56%), since placement repair adds about 96 um2 of buffers in the narrower
+band. The base revision passes both.
 
 =================================  ====================  ====================
 Figure                             Base                  Reduced

@@ -7,9 +7,14 @@ read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { expr {double($value) / $::dbu} }
+proc microns_location {inst} { lmap value [$inst getLocation] { microns $value } }
+proc distance {inst place} {
+    lassign [$inst getLocation] x y
+    expr {abs([microns $x] - [lindex $place 0]) + abs([microns $y] - [lindex $place 1])}
+}
 
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+source flow/layer_rc.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $placement_dont_use
 
@@ -76,6 +81,73 @@ set band_height [microns [expr {[$core yMax] - $bank_top}]]
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter $band_height \
     -apply_ndr none -repair_clock_nets
+
+# FAR SINKS
+# The builder starts each tree at the centre of its sinks' box. The ring
+# reset synchroniser's flops by the west pin then hung 78 um from a leaf at
+# the east end of the ring node, with a 66.9 ps edge (run r12). A register
+# further than 30 um from its leaf driver is moved to a buffer beside it,
+# fed from the nearest buffer of its own tree, which for those two is the
+# root by the west pin.
+set far_distance 30.0
+proc tree_buffers {root_net} {
+    set buffers {}
+    set nets [list $root_net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} continue
+            lappend buffers $inst
+            lappend nets $output
+        }
+    }
+    return $buffers
+}
+
+set far_groups {}
+foreach port {clk ring_clk} {
+    set buffers [tree_buffers [[$block findBTerm $port] getNet]]
+    foreach buffer $buffers {
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            set sink [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match SDF* [[$sink getMaster] getName]]} continue
+            if {[distance $buffer [microns_location $sink]] <= $far_distance} continue
+            lassign [microns_location $sink] x y
+            dict lappend far_groups [list $port [expr {int($x / 20.0)}]] [list $iterm $buffers]
+        }
+    }
+}
+set far_report {}
+set index 0
+dict for {key members} $far_groups {
+    set xs {}
+    set ys {}
+    foreach member $members {
+        lassign [microns_location [[lindex $member 0] getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set place [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set nearest ""
+    foreach buffer [lindex $members 0 1] {
+        if {$nearest eq "" || [distance $buffer $place] < [distance $nearest $place]} { set nearest $buffer }
+    }
+    set leaf [add_buffer BUFx4f_ASAP7_75t_L far_clock_buffer_$index far_clock_$index \
+        [[$nearest findITerm Y] getNet] $place]
+    foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect [[$leaf findITerm Y] getNet]
+    }
+    lappend far_report [format "%s: %d registers near (%.1f, %.1f) um moved to %s, fed from %s" [lindex $key 0] \
+        [llength $members] {*}$place [$leaf getName] [$nearest getName]]
+    incr index
+}
+puts [join $far_report \n]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -149,11 +221,6 @@ proc driver_place {pair} {
     set x [expr {([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2.0}]
     set y [expr {max([[$left getBBox] yMax], [[$right getBBox] yMax])}]
     list [microns $x] [expr {[microns $y] + $::macro_halo + 0.5}]
-}
-
-proc distance {inst place} {
-    lassign [$inst getLocation] x y
-    expr {abs([microns $x] - [lindex $place 0]) + abs([microns $y] - [lindex $place 1])}
 }
 
 # The tap whose predicted arrival at the banks lies nearest the target,
@@ -243,6 +310,9 @@ estimate_parasitics -placement
 # so the constraints are read again with the tree marked as built.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+estimate_parasitics -placement
+
+source flow/cts_scan.tcl
 estimate_parasitics -placement
 
 # The functional constraints hold scan_enable at 0, which hides its two

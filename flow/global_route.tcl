@@ -7,6 +7,7 @@ read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 
 source $platform/setRC.tcl
+source flow/layer_rc.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $placement_dont_use
 

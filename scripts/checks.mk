@@ -3,6 +3,7 @@ REVISIONS ?= base reduced
 CHECKS_STAGE ?= 3_place
 CHECKS_CTS ?= 4_cts
 CHECKS_SPEF ?=
+CHECKS_CHAINS ?= scan_chains.rpt
 CHECKS_SYNTH ?= build/synth
 CHECKS_RTL := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard macros/*.sv))
 CHECKS_DESIGN := design.json $(sort $(wildcard macros/*.sv))
@@ -14,7 +15,8 @@ checks: scan-shift reset-xcheck compare-pins check-vt-mix check-outline check-cl
 
 scan-shift: $(foreach revision,$(REVISIONS),build/$(revision)/checks/scan_shift.rpt)
 reset-xcheck: build/rtl/checks/reset_xcheck.rpt
-compare-pins: build/reduced/checks/compare_pins.rpt
+compare-pins: build/reduced/checks/compare_pins.rpt \
+	$(if $(filter 6_final,$(CHECKS_STAGE)),build/reduced/checks/compare_pins_lef.rpt)
 check-vt-mix: $(CHECKS_SYNTH)/checks/vt_mix.rpt $(foreach revision,$(REVISIONS),build/$(revision)/checks/vt_mix.rpt)
 check-outline: $(foreach revision,$(REVISIONS),build/$(revision)/checks/outline.rpt)
 check-clocks: $(foreach revision,$(REVISIONS),build/$(revision)/checks/clocks.rpt)
@@ -52,11 +54,11 @@ $(foreach revision,$(REVISIONS),$(eval $(call checks_views,$(revision))))
 # CHECKS
 define checks_revision
 build/$(1)/checks/scan_shift.sha: scripts/scan_shift.py $(CHECKS_DESIGN) build/checks/$(1)/$(CHECKS_STAGE).v \
-		build/$(1)/scan_chains.rpt FORCE
+		build/$(1)/$(CHECKS_CHAINS) FORCE
 	$$(checks_stamp)
 build/$(1)/checks/scan_shift.rpt: build/$(1)/checks/scan_shift.sha
 	$$(call checks_run,$(PYTHON) scripts/scan_shift.py build/checks/$(1)/$(CHECKS_STAGE).v \
-		--chains build/$(1)/scan_chains.rpt --work build/checks/$(1)/scan_shift)
+		--chains build/$(1)/$(CHECKS_CHAINS) --work build/checks/$(1)/scan_shift)
 
 build/$(1)/checks/vt_mix.sha: scripts/check_vt_mix.py scripts/scan_shift.py design.json build/checks/$(1)/$(CHECKS_STAGE).v FORCE
 	$$(checks_stamp)
@@ -83,6 +85,14 @@ build/reduced/checks/compare_pins.sha: scripts/compare_pins.py build/checks/base
 build/reduced/checks/compare_pins.rpt: build/reduced/checks/compare_pins.sha
 	$(call checks_run,$(PYTHON) scripts/compare_pins.py build/checks/base/$(CHECKS_STAGE).def \
 		build/checks/reduced/$(CHECKS_STAGE).def)
+
+# The LEF abstracts are views of the final layouts only.
+build/reduced/checks/compare_pins_lef.sha: scripts/compare_pins.py build/base/tx_scheduler_base.lef \
+		build/reduced/tx_scheduler_reduced.lef FORCE
+	$(checks_stamp)
+build/reduced/checks/compare_pins_lef.rpt: build/reduced/checks/compare_pins_lef.sha
+	$(call checks_run,$(PYTHON) scripts/compare_pins.py build/base/tx_scheduler_base.lef \
+		build/reduced/tx_scheduler_reduced.lef)
 
 build/rtl/checks/reset_xcheck.sha: scripts/reset_xcheck.py tests/reset_xcheck_tb.sv design.json $(CHECKS_RTL) FORCE
 	$(checks_stamp)
@@ -117,6 +127,8 @@ test-checks:
 		$(PYTHON) scripts/reset_xcheck.py --rtl tests/cases/reset_xcheck_unreset.sv --work build/checks/cases/reset_xcheck)
 	$(call checks_must_fail,west pin clk is,\
 		$(PYTHON) scripts/compare_pins.py tests/cases/compare_pins_base.def tests/cases/compare_pins_reduced.def)
+	$(call checks_must_fail,south pin return_ready is M4,\
+		$(PYTHON) scripts/compare_pins.py tests/cases/compare_pins_base.lef tests/cases/compare_pins_reduced.lef)
 	$(call checks_must_fail,SLVT 3 of 4 cells,\
 		$(PYTHON) scripts/check_vt_mix.py tests/cases/vt_mix_slvt_heavy.v)
 	$(call checks_must_fail,width:height is 1.000:1,\
@@ -124,6 +136,6 @@ test-checks:
 	$(call checks_must_fail,transition limit|no clock tree,\
 		$(PYTHON) scripts/check_clocks.py $(CHECKS_CASE_DB) --mode shift=tests/cases/clocks_tight_slew.sdc \
 		--corner FF --work build/checks/cases/clocks)
-	@echo "test-checks: 6 bad inputs, 6 failures"
+	@echo "test-checks: 7 bad inputs, 7 failures"
 
 FORCE:

@@ -157,16 +157,18 @@ signoff:
 	exit $$status
 
 # CI
-# The base revision is placed; the reduced one is judged on the synthesized
-# netlist, since only its outline differs.
+# Both revisions are placed and judged early on their placed databases.
 ci: model bench ci-flow test-check-floorplan test-checks ci-early
 
-ci-flow: build/base/3_place.odb build/base/modes_func.rpt build/base/modes_shift.rpt
-	$(PYTHON) scripts/check_floorplan.py build/base/3_place.json
+ci-flow: $(foreach revision,$(REVISIONS),build/$(revision)/3_place.odb \
+		build/$(revision)/modes_func.rpt build/$(revision)/modes_shift.rpt)
+	@status=0; for revision in $(REVISIONS); do \
+		$(PYTHON) scripts/check_floorplan.py build/$$revision/3_place.json || status=1; \
+	done; exit $$status
 
 ci-early: ci-flow
 	$(SIGNOFF) signoff/tx_scheduler.toml --early build/base/3_place.odb --out build/signoff/early_base
-	$(SIGNOFF) signoff/tx_scheduler_reduced.toml --early $(SYNTH)/tx_scheduler.v --out build/signoff/early_reduced
+	$(SIGNOFF) signoff/tx_scheduler_reduced.toml --early build/reduced/3_place.odb --out build/signoff/early_reduced
 
 include flow/backend.mk
 include scripts/checks.mk

@@ -2,78 +2,302 @@ Integration notes
 =================
 
 The NIC places two copies of ``tx_scheduler``, one per 200GbE port. Both are
-the same hard macro with no strap or parameter. Each copy sits between the
-descriptor engine to the north and the transmit DMA to the south.
+the same hard macro with no strap or parameter. Each copy sits between its
+port's descriptor engine to the north and its transmit DMA to the south.
+Every figure below comes from the r12 layouts and the views that ``make
+views`` writes from them. The r12 layouts are not signed off: each miss that
+remains stands in ``signoff/pending`` with its figure, and a full sign-off
+run of each revision reads SIGNOFF OPEN.
 
-Revisions
+Outline
+-------
+
+Two outlines are built from one RTL. The reduced one is the base one less 8
+rows (2.16 um) at the north edge, which is the strip given to the descriptor
+engine once its floorplan is approved.
+
+==========================  ===================  ===================
+Figure (run r12)            ``base``             ``reduced``
+==========================  ===================  ===================
+outline                     204.12 x 51.03 um    204.12 x 48.87 um
+area                        10,416.2 um2         9,975.3 um2
+strip to descriptor engine                       204.12 x 2.16 um
+                                                 (440.9 um2, 4.2%)
+core inset from the edge    1.08 um              1.08 um
+==========================  ===================  ===================
+
+The origin is the south-west corner in both, and everything below the cut
+is the same in both: the 20 register files in one row along the south edge,
+the south, west and east pins, and the supply straps.
+
+Placement
 ---------
 
-Two outlines are built from one RTL. ``base`` is 204.12 by 51.03 um.
-``reduced`` is 204.12 by 48.87 um and gives the top 2.16 um to the
-descriptor engine. The reduced outline replaces the base one without a
-change to either neighbour: south, west and east pins keep their layer and
-place, and north pins keep their layer and x position and move down with
-the edge. ``scripts/compare_pins.py`` compares the two DEFs.
+* Each copy is placed in R0 (LEF orientation N), with the doorbell pins
+  facing its descriptor engine and the return and selection pins facing its
+  transmit DMA. MX or R180 would turn the doorbell pins away from the
+  descriptor engine.
+* The two copies stand side by side, port 0 to the west, so the ring runs
+  west to east: the ring master feeds port 0's ``ring_in_*``, port 0's
+  ``ring_out_*`` feeds port 1's ``ring_in_*``, and port 1's ``ring_out_*``
+  returns to the master. Port 0's east pins (36.3 to 45.9 um above the
+  south edge) then face port 1's west pins (36.3 to 46.4 um).
+* MY keeps the north and south edges but swaps the clock and ring-in edge
+  with the ring-out edge. It is legal for the layout and was not timed.
 
 Pins
 ----
 
-=======================================  =====  =====
-Pins                                     Edge   Layer
-=======================================  =====  =====
-``doorbell_*``                           north  M5
-``return_*``, ``select_*``               south  M5
-``clk``, ``rst_n``, ``ring_clk``,        west   M4
-``ring_rst_n``, ``ring_in_*``,
-``scan_enable``, ``scan_in*``
-``ring_out_*``, ``scan_out*``            east   M4
-=======================================  =====  =====
+Signal pins are 0.024 um wide and 0.192 um deep, drawn inward from the
+edge. North and south pins are on M5, west and east pins on M4. Positions
+are pin centres from the block's origin (r12 LEF views). Each group is in
+bit order, bit 0 first.
 
-West and east pins sit between 36.3 and 46.7 um from the south edge, below
-the reduced revision's cut. Supply straps run on M8 and M9, and the block
-uses no signal layer above M7.
+North edge (y at the edge, 51.03 um base, 48.87 um reduced):
 
-Timing at the boundary
-----------------------
+========================  =====  ==================  =========
+Pins                      Layer  x (um)              Pitch
+========================  =====  ==================  =========
+``doorbell_valid``        M5     98.892
+``doorbell_ready``        M5     99.084
+``doorbell_data[31:0]``   M5     99.276 to 105.228   0.192 um
+========================  =====  ==================  =========
 
-Port budgets are counted from the mean clock arrival at the block's
-registers: 450 ps on the doorbell ports, 500 ps on the return and selection
-ports, and 4 ns on the ring ports, in and out alike. The VF banks take their
-read address straight from ``doorbell_data`` and ``return_data`` in the
-handshake cycle, so they count as port registers and are clocked at the
-mean arrival. ``rst_n`` and ``ring_rst_n`` are asynchronous and are
-synchronised inside. In shift mode every port has 4 ns at 100 MHz.
+South edge (y = 0):
 
-Bring-up
---------
+========================  =====  ==================  =========
+Pins                      Layer  x (um)              Pitch
+========================  =====  ==================  =========
+``return_valid``          M5     95.628
+``return_ready``          M5     95.820
+``return_data[31:0]``     M5     96.012 to 101.964   0.192 um
+``select_valid``          M5     102.156
+``select_ready``          M5     102.348
+``select_data[31:0]``     M5     102.540 to 108.492  0.192 um
+========================  =====  ==================  =========
 
-After ``rst_n`` rises the block clears its banks for 128 cycles and then
-raises ``doorbell_ready``. The quanta are zero after a core reset, and the
-reload flag tells the ring master so: it clears the flag, loads every
-quantum and reads the flag again, as :doc:`interface` describes.
+West edge (x = 0):
+
+========================  =====  ==================  =========
+Pins                      Layer  y (um)              Pitch
+========================  =====  ==================  =========
+``clk``                   M4     36.300
+``rst_n``                 M4     36.636
+``ring_clk``              M4     36.972
+``ring_rst_n``            M4     37.308
+``scan_enable``           M4     37.644
+``ring_in_valid``         M4     37.980
+``ring_in_start``         M4     38.316
+``ring_in_data[15:0]``    M4     38.652 to 43.692    0.336 um
+``scan_in[7:0]``          M4     44.028 to 46.380    0.336 um
+========================  =====  ==================  =========
+
+East edge (x = 204.12 um):
+
+========================  =====  ==================  =========
+Pins                      Layer  y (um)              Pitch
+========================  =====  ==================  =========
+``ring_out_valid``        M4     36.300
+``ring_out_start``        M4     36.684
+``ring_out_data[15:0]``   M4     37.116 to 42.876    0.384 um
+``scan_out[7:0]``         M4     43.260 to 45.948    0.384 um
+========================  =====  ==================  =========
+
+``doorbell_data[31:28]`` and ``return_data[31:28]`` are read by nothing, and
+``select_data[31:27]`` are driven low, as the interface specification's word
+formats give them. They still need a connection or a tie at the level above.
+
+Clocks and resets
+-----------------
+
+``clk`` (892.9 MHz, 1.12 ns) and ``ring_clk`` (100 MHz) are asynchronous to
+each other. In shift mode (``scan_enable`` at 1) both run at 100 MHz. Both
+resets are asynchronous at the ports, active low, and pass through
+synchronisers inside, so the level above needs no reset timing beyond the
+minimum lengths of the interface specification (section Resets):
+
+==============  ===========================  ============================================
+Reset           Minimum low time             A reset of this domain alone
+==============  ===========================  ============================================
+``rst_n``       4 ``clk`` cycles (4.48 ns)   clears the scheduling state, pipeline and
+                                             output FIFO and drops a pending ring write;
+                                             holds ``doorbell_ready``, ``return_ready``
+                                             and ``select_valid`` at 0 through the
+                                             128-cycle bank clear, at most 136 cycles
+                                             after ``rst_n`` rises; sets the reload
+                                             flag. The ring node keeps running.
+``ring_rst_n``  4 ``ring_clk`` cycles        clears the ring node: a frame in progress is
+                (40 ns)                      dropped, ``ring_out_valid`` is 0, the holding
+                                             register is freed and the reload flag set.
+                                             The core keeps scheduling.
+==============  ===========================  ============================================
+
+A transfer offered while the logic behind a port is in reset is not taken.
+The ring master learns of lost quanta from the reload flag and loads them
+again, as the interface specification describes (section Reload flag).
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The block's own clock trees are built and routed. The table gives the mean
+arrival at the registers, from the clock port, that sign-off measured on the
+r12 layouts, and the earliest and latest arrival that the Liberty models
+carry (rising edge, ``min_clock_tree_path`` and ``max_clock_tree_path``).
+
+========================  ====================  ====================
+Arrival (run r12)         ``base``              ``reduced``
+========================  ====================  ====================
+``clk`` mean, SS          301.8 ps              317.0 ps
+``clk`` mean, TT          231.2 ps              246.2 ps
+``clk`` mean, FF          192.5 ps              208.4 ps
+``clk`` model, SS         191.5 to 300.4 ps     202.6 to 329.6 ps
+``clk`` model, FF         127.7 to 214.2 ps     147.7 to 219.9 ps
+``ring_clk`` mean, SS     195.1 ps              200.6 ps
+``ring_clk`` mean, FF     128.0 ps              132.4 ps
+``ring_clk`` model, SS    145.6 to 225.1 ps     150.9 to 245.7 ps
+``ring_clk`` model, FF    102.9 to 164.0 ps     106.7 to 180.1 ps
+========================  ====================  ====================
+
+The chip's tree should deliver ``clk`` to the block's port early by the
+mean arrival, so that the block's registers and the neighbours' registers
+see the edge together. The reduced revision's ``clk`` arrives 15 ps (SS)
+to 16 ps (FF) later than the base one's, so a swap of revisions needs that
+much less insertion to the port.
+
+Port budgets
+------------
+
+Each budget is the time outside the block, counted from the mean clock
+arrival at the block's registers above, for each port of the interface in
+both directions (input delay in, output delay out). Sign-off holds the
+block's side of every port to it at SS, TT and FF.
+
+========================================  ========  =====================
+Ports                                     Clock     Budget, ``func``
+========================================  ========  =====================
+``doorbell_*``                            ``clk``   450 ps
+``return_*``, ``select_*``                ``clk``   500 ps
+``ring_in_*``, ``ring_out_*``             ``ring``  4 ns
+``scan_in``, ``scan_out``                 chain's   1.12 ns bound;
+                                                    4 ns in ``shift``
+``rst_n``, ``ring_rst_n``                 async     1.12 ns bound
+========================================  ========  =====================
+
+Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``. The VF banks
+take their read address straight from ``doorbell_data`` and
+``return_data``, so they count as port registers and are clocked at the
+mean arrival. The block's budgets assume a BUFx2 (RVT) driving each input
+and 5 fF on each port.
+
+Timing views
+------------
+
+The Liberty models are written by ``write_timing_model`` from the extracted
+r12 layouts, one OpenROAD session per corner and mode, from the SDC without
+its driving cells (the model would otherwise count the clock port's driver
+into every arc). Each model holds the setup and hold of every input against
+its clock, a clock-to-output arc for every output, and the clock pins'
+arrival. The exceptions are by design: the two resets carry setup only
+(their hold is false), ``scan_enable`` has arcs in the ``shift`` model only,
+and the unused bits above have none.
+
+We timed each model in a wrapper under the port budgets from the clock
+port edge, and the extracted block in its own session under the same
+constraints, at SS and FF, port by port (``views_compare_ss.rpt`` and
+``views_compare_ff.rpt`` under ``build/<revision>``). Model slack minus
+block slack, over all timed ports:
+
+===============  ==================  ==================  ==================  ==================
+Check            ``base`` SS         ``base`` FF         ``reduced`` SS      ``reduced`` FF
+===============  ==================  ==================  ==================  ==================
+input setup      +22.7 to +43.5 ps   +14.3 to +25.4 ps   +21.3 to +46.8 ps   +12.6 to +25.6 ps
+input hold       +17.3 to +30.4 ps   +10.6 to +17.7 ps   +18.7 to +31.2 ps   +11.0 to +17.8 ps
+output setup     +28.9 to +44.7 ps   +14.1 to +24.7 ps   +28.3 to +49.7 ps   +14.1 to +27.8 ps
+output hold      +17.5 to +281.1 ps  +12.6 to +203.4 ps  +17.8 to +400.9 ps  +13.1 to +270.9 ps
+===============  ==================  ==================  ==================  ==================
+
+The models are optimistic at every port. A top timed with them should keep
+50 ps of setup margin and 32 ps of hold margin at the block's inputs. An
+output's model carries one clock-to-output arc, close to the latest path, so
+its hold reads up to 401 ps too good: the fastest path to an output
+(``ring_out_start`` and ``ring_out_valid`` at worst) is seen only by timing
+the outputs flat, with the netlist and SPEF views. The arcs of
+``doorbell_data[10:3]``, ``return_data[10:3]`` and ``return_valid`` end at a
+VF bank's address pins at one corner or more, and the banks' Liberty is
+typical only, so those arcs are estimates.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on the block's M9 straps, which run north to
+south over the core, from 1.07 um above the south edge to about 1.05 um
+below the north edge (49.99 um in the base revision, 47.83 um in the
+reduced one). A strap is 1.6 um wide, and the nets alternate every 2.7 um,
+so each net has a strap every 5.4 um: 38 of ``VDD`` (first at x 4.33 to
+5.93 um) and 39 of ``VSS`` (first at 1.63 to 3.23 um). M8 straps, 0.32 um
+wide with a pair every 10.8 um, tie them together inside.
+The chip's grid lands on the M9 straps, from the Pad layer through V9 or by
+continuing its own M9 straps on the same x positions and widths.
+
+The static IR drop that sign-off measured inside the block on the r12
+layouts, with the register files at 2.0 mW (128x64) and 1.2 mW (64x64), is
+2.61% of 0.63 V (16.4 mV) on the worst rail in both revisions. Against the
+specification's 3% per rail, that leaves the chip 0.39% (2.5 mV) from its
+supply to the block's M9 pins, since the drops add. The figure rests on the
+register files' estimated power.
+
+Keep-outs and routing over the block
+------------------------------------
+
+The LEF abstract blocks M1 to M7 over the whole outline and gives the M8
+straps and via pads as they lie. The chip routes no signal over the block,
+since M8 carries the block's straps and M9 is taken by its supply pins
+with 1.1 um gaps. No placement halo is needed outside the outline: the
+block keeps its own cells 1.08 um inside, and its pins need access from
+outside on M4 (west and east) and M5 (north and south).
+
+Replacing the base revision
+---------------------------
+
+The reduced revision replaces the base one in the same place and
+orientation. Its south, west and east pins keep their layer, position and
+size, and its north pins keep their layer, order and x position and move
+down 2.16 um with the edge, onto the descriptor engine's new boundary.
+``make signoff`` compares both the final DEFs and the LEF abstracts
+(``compare-pins``). On the r12 views both read: 159 signal pins, 34 north
+moved down 2.160 um, 68 south, 31 west and 26 east unchanged. Neither
+neighbour's pins move. What changes for the chip is the outline, the M9
+straps' north end and the ``clk`` arrival above (15 to 16 ps later).
+
+The reduced r12 layout misses setup by 40.2 ps and hold by 7.0 ps, and two
+clock pins and four nets break the slew limits, all listed in
+``signoff/pending``. The base r12 layout misses hold by 48.8 ps in shift
+mode and 20.3 ps in functional mode.
 
 Hand-off views
 --------------
 
-``make final views`` writes, for each revision under ``build/<revision>``:
+``make views`` writes, for each revision under ``build/<revision>``, the
+views named by revision:
 
-=======================================  ==========================================
-File                                     Contents
-=======================================  ==========================================
-``6_final.gds``                          layout, with the register files as their
-                                         LEF pins only
-``tx_scheduler.lef``                     abstract
-``tx_scheduler_ss.lib``,                 timing models, each written in a session
-``tx_scheduler_ff.lib``                  of its own corner
-``6_final.v``                            netlist without fill and taps
-``6_final_ss.spef``, ``6_final_ff.spef``  extracted parasitics (one rule set)
-``6_final.sdc``                          the ``func`` constraints
-=======================================  ==========================================
+============================================  =================================================
+File                                          Contents
+============================================  =================================================
+``tx_scheduler_<revision>.gds``               layout; the register files are their LEF pins only
+``tx_scheduler_<revision>.lef``               abstract: size, pins, obstructions, supply pins
+``tx_scheduler_<revision>.v``                 netlist without fill and taps
+``tx_scheduler_<revision>_ss.spef``,          extracted parasitics; ASAP7 has one set of
+``_ff.spef``, ``_tt.spef``                    extraction rules, so the three are the same
+``tx_scheduler_<revision>_func.sdc``,         each mode's constraints as read on the layout,
+``_shift.sdc``                                port delays tied to a register clock pin at the
+                                              mean arrival
+``tx_scheduler_<revision>_ss.lib``,           timing models of ``func`` at SS and FF
+``_ff.lib``
+``tx_scheduler_<revision>_ss_shift.lib``,     timing models of ``shift`` at SS and FF
+``_ff_shift.lib``
+============================================  =================================================
 
-The ``shift`` constraints are ``constraints/shift.sdc``. The timing models
-are written from an SDC without ``set_driving_cell``, so the level above
-applies its own drivers. The views of run r12 are not signed off: the misses
-that remain are listed in ``signoff/pending``. The reduced revision's pins
-match the base revision's on the south, west and east edges, and its north
-pins lie 2.16 um lower at the same x positions, so it replaces the base
-revision without a change to either neighbour's pins.
+After ``rst_n`` rises the block clears its banks and then raises
+``doorbell_ready``. The quanta are zero after a core reset, and the ring
+master clears the reload flag, loads every quantum and reads the flag
+again, as the interface specification describes.

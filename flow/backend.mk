@@ -10,27 +10,31 @@ global-route: $(foreach revision,$(REVISIONS),build/$(revision)/5_1_grt.odb)
 route: $(foreach revision,$(REVISIONS),build/$(revision)/5_2_route.odb)
 eco: $(foreach revision,$(REVISIONS),build/$(revision)/5_3_eco.odb)
 final: $(foreach revision,$(REVISIONS),build/$(revision)/6_final.odb build/$(revision)/6_final.gds)
-views: $(foreach revision,$(REVISIONS),build/$(revision)/tx_scheduler_ss.lib build/$(revision)/tx_scheduler_ff.lib \
-	build/$(revision)/tx_scheduler.lef build/$(revision)/6_final.png)
 
-# $(call corner_view,CORNER,REVISION) writes one corner's timing model in a
-# session of its own.
+# $(call view_files,REVISION) names the views handed to chip integration.
+view_files = $(addprefix tx_scheduler_$(1),.gds .lef .v _ss.spef _ff.spef _tt.spef _func.sdc _shift.sdc \
+	_ss.lib _ff.lib _ss_shift.lib _ff_shift.lib)
+views: $(foreach revision,$(REVISIONS),$(addprefix build/$(revision)/,$(call view_files,$(revision)) \
+	views_compare_ss.rpt views_compare_ff.rpt 6_final.png))
+
+# $(call corner_view,CORNER,REVISION,MODE) writes one corner's timing model
+# of one mode in a session of its own.
 define corner_view
-	@echo "$(2): views $(1)"
-	@/usr/bin/time -f "$(2) views $(1) %e s" -o build/$(2)/views_$(1).time \
-		env REV=$(2) REV_DIR=build/$(2) CORNER=$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/views.tcl \
-		> build/$(2)/views_$(1).log 2>&1 || { tail -30 build/$(2)/views_$(1).log; exit 1; }
+	@echo "$(2): views $(1) $(3)"
+	@/usr/bin/time -f "$(2) views $(1) $(3) %e s" -o build/$(2)/views_$(1)_$(3).time \
+		env REV=$(2) REV_DIR=build/$(2) CORNER=$(1) MODE=$(3) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/views.tcl \
+		> build/$(2)/views_$(1)_$(3).log 2>&1 || { tail -30 build/$(2)/views_$(1)_$(3).log; exit 1; }
 endef
 
 define backend_rules
-build/$(1)/4_cts.sha: flow/cts.tcl flow/corners.tcl $(SETTINGS_PLACE) constraints/func.sdc build/$(1)/3_place.odb FORCE
+build/$(1)/4_cts.sha: flow/cts.tcl flow/cts_scan.tcl flow/scan_order.tcl flow/layer_rc.tcl flow/corners.tcl $(SETTINGS_PLACE) constraints/func.sdc build/$(1)/3_place.odb FORCE
 	$$(stamp)
 build/$(1)/4_cts.odb: build/$(1)/4_cts.sha
 	$$(call run,cts,$(1))
 	@head -4 build/$(1)/cts_clocks.rpt
 	@grep -h worst build/$(1)/cts_timing.rpt
 
-build/$(1)/5_1_grt.sha: flow/global_route.tcl flow/corners.tcl flow/settings/place.tcl constraints/func.sdc build/$(1)/4_cts.odb FORCE
+build/$(1)/5_1_grt.sha: flow/global_route.tcl flow/layer_rc.tcl flow/corners.tcl flow/settings/place.tcl constraints/func.sdc build/$(1)/4_cts.odb FORCE
 	$$(stamp)
 build/$(1)/5_1_grt.odb: build/$(1)/5_1_grt.sha
 	$$(call run,global_route,$(1))
@@ -67,12 +71,35 @@ build/$(1)/6_final_png.sha: flow/final_image.tcl build/$(1)/6_final.odb FORCE
 build/$(1)/6_final.png: build/$(1)/6_final_png.sha
 	$$(call run,final_image,$(1))
 
-build/$(1)/views.sha: flow/views.tcl constraints/func.sdc build/$(1)/6_final.odb FORCE
+build/$(1)/views.sha: flow/views.tcl flow/views_lef.tcl constraints/func.sdc constraints/shift.sdc build/$(1)/6_final.odb FORCE
 	$$(stamp)
-build/$(1)/tx_scheduler_ss.lib: build/$(1)/views.sha
-	$$(call corner_view,ss,$(1))
-build/$(1)/tx_scheduler_ff.lib: build/$(1)/views.sha
-	$$(call corner_view,ff,$(1))
-build/$(1)/tx_scheduler.lef: build/$(1)/tx_scheduler_ss.lib
+build/$(1)/tx_scheduler_$(1)_ss.lib build/$(1)/tx_scheduler_$(1).lef build/$(1)/tx_scheduler_$(1)_func.sdc \
+		build/$(1)/views_ports_ss.txt &: build/$(1)/views.sha
+	$$(call corner_view,ss,$(1),func)
+build/$(1)/tx_scheduler_$(1)_ff.lib build/$(1)/views_ports_ff.txt &: build/$(1)/views.sha
+	$$(call corner_view,ff,$(1),func)
+build/$(1)/tx_scheduler_$(1)_ss_shift.lib build/$(1)/tx_scheduler_$(1)_shift.sdc &: build/$(1)/views.sha
+	$$(call corner_view,ss,$(1),shift)
+build/$(1)/tx_scheduler_$(1)_ff_shift.lib: build/$(1)/views.sha
+	$$(call corner_view,ff,$(1),shift)
+
+build/$(1)/views_compare_%.rpt: flow/views_model.tcl build/$(1)/tx_scheduler_$(1)_%.lib build/$(1)/views_ports_%.txt \
+		build/$(1)/6_final.odb
+	@echo "$(1): views compare $$*"
+	@env REV=$(1) REV_DIR=build/$(1) CORNER=$$* sta -no_init -exit flow/views_model.tcl \
+		> build/$(1)/views_compare_$$*.log 2>&1 || { tail -30 build/$(1)/views_compare_$$*.log; exit 1; }
+	@tail -8 $$@
+
+# The final stage writes the layout, netlist and parasitics under stage
+# names. ASAP7 has one set of extraction rules, so every corner's SPEF holds
+# the same extraction, the typical one included.
+build/$(1)/tx_scheduler_$(1).gds: build/$(1)/6_final.gds
+	cp $$< $$@
+build/$(1)/tx_scheduler_$(1).v: build/$(1)/6_final.odb
+	cp build/$(1)/6_final.v $$@
+build/$(1)/tx_scheduler_$(1)_ss.spef build/$(1)/tx_scheduler_$(1)_tt.spef: build/$(1)/6_final.odb
+	cp build/$(1)/6_final_ss.spef $$@
+build/$(1)/tx_scheduler_$(1)_ff.spef: build/$(1)/6_final.odb
+	cp build/$(1)/6_final_ff.spef $$@
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call backend_rules,$(revision))))

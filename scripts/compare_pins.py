@@ -21,6 +21,75 @@ class CheckError(Exception):
     pass
 
 
+# LEF
+LEF_IGNORED = {"DIRECTION", "SHAPE", "CLASS", "TAPERRULE", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY"}
+
+
+def read_lef(path, text):
+    units = re.search(r"^\s*DATABASE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    micron = int(units.group(1)) if units else 1000
+    macros = re.findall(r"^\s*MACRO\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S)
+    if len(macros) != 1:
+        raise CheckError(f"{path} holds {len(macros)} macros, not one")
+    name, body = macros[0]
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
+    if not size:
+        raise CheckError(f"{path}: macro {name} has no SIZE")
+    origin = re.search(r"^\s*ORIGIN\s+(-?[\d.]+)\s+(-?[\d.]+)\s*;", body, re.M)
+    offset = [float(value) for value in origin.groups()] if origin else [0.0, 0.0]
+
+    def dbu(value, axis):
+        return round((float(value) + offset[axis]) * micron)
+
+    die = (0, 0, round(float(size.group(1)) * micron), round(float(size.group(2)) * micron))
+    pins = {}
+    blocks = re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.M | re.S)
+    if not blocks:
+        raise CheckError(f"{path}: macro {name} has no pins")
+    for pin, block in blocks:
+        use = "SIGNAL"
+        direction = None
+        layer = None
+        boxes = []
+        for statement in block.split(";"):
+            words = statement.split()
+            while words and words[0] in ("PORT", "END"):
+                words = words[1:]
+            if not words:
+                continue
+            keyword = words[0]
+            if keyword == "LAYER":
+                layer = words[1]
+            elif keyword == "RECT":
+                values = words[3:] if words[1] == "MASK" else words[1:]
+                if layer is None or len(values) != 4:
+                    raise CheckError(f"{path}: cannot read '{' '.join(words)}' in pin {pin}")
+                x0, x1 = sorted((dbu(values[0], 0), dbu(values[2], 0)))
+                y0, y1 = sorted((dbu(values[1], 1), dbu(values[3], 1)))
+                boxes.append((layer, x0, y0, x1, y1))
+            elif keyword == "USE":
+                use = words[1]
+            elif keyword == "DIRECTION":
+                direction = words[1]
+            elif keyword in LEF_IGNORED or keyword.startswith("ANTENNA"):
+                pass
+            else:
+                raise CheckError(f"{path}: cannot read '{keyword}' in pin {pin}")
+        if not boxes:
+            raise CheckError(f"{path}: pin {pin} has no shape")
+        if pin in pins:
+            raise CheckError(f"{path}: pin {pin} is given twice")
+        pins[pin] = {"use": use, "direction": direction, "boxes": sorted(boxes)}
+    return micron, die, pins
+
+
+def read_view(path):
+    text = pathlib.Path(path).read_text()
+    if re.search(r"^\s*MACRO\s", text, re.M):
+        return "LEF", *read_lef(path, text)
+    return "DEF", *read_def(path, text)
+
+
 # DEF
 def section(text, name, path):
     match = re.search(rf"^\s*{name}\s+\d+\s*;(.*?)^\s*END\s+{name}\b", text, re.S | re.M)
@@ -29,8 +98,7 @@ def section(text, name, path):
     return match.group(1)
 
 
-def read_def(path):
-    text = pathlib.Path(path).read_text()
+def read_def(path, text):
     units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
     die = re.search(r"^\s*DIEAREA\s+((?:\(\s*-?\d+\s+-?\d+\s*\)\s*)+);", text, re.M)
     if not units or not die:
@@ -49,6 +117,7 @@ def read_def(path):
             raise CheckError(f"{path}: cannot read pin statement '{' '.join(words[:6])}'")
         name = words[1].replace("\\", "")
         use = "SIGNAL"
+        direction = None
         ports = []
         shapes = []
         index = 2
@@ -83,6 +152,8 @@ def read_def(path):
             elif keyword in ("NET", "DIRECTION", "USE"):
                 if keyword == "USE":
                     use = words[index]
+                if keyword == "DIRECTION":
+                    direction = words[index]
                 index += 1
             elif keyword == "SPECIAL":
                 pass
@@ -101,7 +172,7 @@ def read_def(path):
                 boxes.append((layer, xs[0], ys[0], xs[1], ys[1]))
         if name in pins:
             raise CheckError(f"{path}: pin {name} is given twice")
-        pins[name] = {"use": use, "boxes": sorted(boxes)}
+        pins[name] = {"use": use, "direction": direction, "boxes": sorted(boxes)}
     return int(units.group(1)), die, pins
 
 
@@ -130,17 +201,19 @@ def inside(box, die):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold the reduced outline's pins to the base outline's.")
-    parser.add_argument("base", help="DEF of the base revision")
-    parser.add_argument("reduced", help="DEF of the reduced revision")
+    parser.add_argument("base", help="DEF or LEF abstract of the base revision")
+    parser.add_argument("reduced", help="DEF or LEF abstract of the reduced revision")
     parser.add_argument("--report", help="report file")
     arguments = parser.parse_args()
 
     lines = []
     try:
-        base_units, base_die, base_pins = read_def(arguments.base)
-        units, die, pins = read_def(arguments.reduced)
+        base_format, base_units, base_die, base_pins = read_view(arguments.base)
+        view_format, units, die, pins = read_view(arguments.reduced)
+        if view_format != base_format:
+            raise CheckError(f"the base view is {base_format} and the reduced one {view_format}")
         if units != base_units:
-            raise CheckError(f"DEF units differ: {base_units} and {units} per micron")
+            raise CheckError(f"{view_format} units differ: {base_units} and {units} per micron")
         micron = float(units)
         failures = []
 
@@ -165,6 +238,8 @@ def main():
         counts = {"north": 0, "south": 0, "west": 0, "east": 0, "supply": 0}
         for name in sorted(set(base_pins) & set(pins)):
             before, after = base_pins[name], pins[name]
+            if before["direction"] != after["direction"]:
+                failures.append(f"pin {name} is {before['direction']} in base and {after['direction']} in reduced")
             if before["use"] in SUPPLY_USES or after["use"] in SUPPLY_USES:
                 counts["supply"] += 1
                 if before["use"] != after["use"]:
@@ -188,7 +263,7 @@ def main():
                 failures.append(f"{edge} pin {name} lies outside the reduced die at {shown(outside, micron)}")
 
         lines.append("pins: " + ", ".join(f"{count} {edge}" for edge, count in counts.items()))
-        summary = (f"{sum(counts.values()) - counts['supply']} signal pins, {counts['north']} north moved down "
+        summary = (f"{view_format}, {sum(counts.values()) - counts['supply']} signal pins, {counts['north']} north moved down "
                    f"{cut / micron:.3f} um, {counts['south']} south, {counts['west']} west and {counts['east']} east "
                    f"unchanged; {counts['supply']} supply pins compared by name only")
         if failures:

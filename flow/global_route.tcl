@@ -71,12 +71,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $output/grt_congestion_repair.rpt
 
-# Repair aims at zero, although extraction reads about 40 ps worse (run
-# r08). Aimed 40 ps higher, it spent the SLVT cells and the sizes that the
-# routed ECO needs, and lost the gain to legalization in the full band
-# (run r09).
+# Repair aims at zero. Aimed 40 ps higher, it spent the SLVT cells and the
+# sizes that the routed ECO needs, and lost the gain to legalization in the
+# full band (run r09). With the fitted layer RC the estimate reads about 30
+# ps short on the base revision, and repair then swung between -18 and -44
+# ps for over 900 iterations without gain (run r13), so it is capped at 300
+# iterations.
 estimate_parasitics -global_routing
-repair_timing -setup -verbose
+repair_timing -setup -max_iterations 300 -skip_last_gasp -verbose
 unset_case_analysis [get_ports scan_enable]
 repair_timing -hold -hold_margin 15 -verbose
 set_case_analysis 0 [get_ports scan_enable]

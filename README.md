@@ -55,11 +55,8 @@ and coverage and places the base revision.
 Bank timing and power rest on the register files' typical-only Liberty
 and are estimates. How each figure came about is in `runs/`.
 
-The placed netlist passes `signoff run --early` on the base revision. On
-the synthesized netlist of the reduced revision one `tool:` row stays open
-in `signoff/pending`: the command judges the scan-port bounds before the
-chains exist, which its own help says it does not do. The placed base
-revision, where the chains are stitched, stands in for that item.
+CI places both revisions and runs `signoff run --early` on each placed
+database; both pass.
 
 ## Use
 
@@ -69,10 +66,11 @@ revision, where the chains are stitched, stands in for that item.
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` on the RTL |
 | `make synth` | Yosys synthesis to `build/synth/tx_scheduler.v` |
 | `make place` | scan, floorplan, power grid and placement of both revisions |
-| `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make views` | later stages of both revisions |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make final` | later stages of both revisions |
+| `make views` | hand-off views of each revision in `build/REV/`: `tx_scheduler_REV.gds`, `.lef`, `.v`, SPEF at SS, TT and FF, SDC of both modes, Liberty at SS and FF of both modes, and the comparison of each model with the block's own timing |
 | `make checks` | own checks: scan shift, reset X check, pin comparison, Vt mix, outline, clocks |
 | `make signoff` | both revisions from a clean checkout to GDS and views, the own checks on the final layouts, and `signoff run` on both configurations (about 90 minutes on 15 cores) |
-| `make ci` | what CI runs: model, bench with mutants, base placement, floorplan and own-check negative cases, early sign-off |
+| `make ci` | what CI runs: model, bench with mutants, placement of both revisions, floorplan and own-check negative cases, early sign-off on both placed databases |
 
 The test command is `bash .ci/run`. It installs what it needs and runs
 `make ci`.
@@ -91,7 +89,7 @@ sign-off. Only a `SIGNOFF PASS` from it counts as signed off.
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model and its tests |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `flow/` | Yosys and OpenROAD scripts, one per stage; `flow/settings/` holds their settings by stage, and `flow/layer_rc.tcl` the wire RC fitted to extraction by `scripts/rc_fit.py` |
 | `scripts/` | own checks for targets that `signoff` does not measure |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `doc/` | plan, interface specification, design review, integration notes |

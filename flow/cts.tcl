@@ -136,7 +136,8 @@ dict for {key members} $far_groups {
     foreach buffer [lindex $members 0 1] {
         if {$nearest eq "" || [distance $buffer $place] < [distance $nearest $place]} { set nearest $buffer }
     }
-    set leaf [add_buffer BUFx4f_ASAP7_75t_L far_clock_buffer_$index far_clock_$index \
+    set master [expr {[llength $members] <= 16 ? "BUFx4f_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}]
+    set leaf [add_buffer $master far_clock_buffer_$index far_clock_$index \
         [[$nearest findITerm Y] getNet] $place]
     foreach member $members {
         set iterm [lindex $member 0]

@@ -99,13 +99,16 @@ foreach inst [$block getInsts] {
 }
 
 # Buffers that fed SI pins alone now drive nothing, and go, back to the
-# first net that still has a load.
+# first net that still has a load. The nets from the scan_in ports stay,
+# since the chains start on them again: run r13 removed their buffers, and
+# the new scan_enable nets took the freed net handles, which left each
+# chain's first SI on the scan_enable tree.
 set dangling 0
 set nets [lsort -unique $stitch_nets]
 while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
-    if {[$net getITermCount] > 1 || [$net getBTermCount] > 0} continue
+    if {[$net getITermCount] > 1 || [$net getBTermCount] > 0 || $net in $inputs} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![buffer_like [$driver getInst]]} continue
     set inst [$driver getInst]

@@ -641,6 +641,8 @@ def main():
         if arguments.chains:
             stated = {}
             for line in pathlib.Path(arguments.chains).read_text().splitlines():
+                if re.match(r"\d+ links, \d+ within one leaf cluster\b", line):
+                    continue
                 match = re.match(r"chain (\d+)\s+\S+\s+(\d+) flops\b", line)
                 if not match:
                     raise CheckError(f"{arguments.chains}: cannot read '{line.strip()}'")

@@ -164,7 +164,8 @@ puts [exec cat $::env(REV_DIR)/cts_scan_chains.rpt]
 # their clock lateness, and shift hold failed there by 48.8 ps at FF (run
 # r12). It is built here instead: a root by the pin, a trunk along the
 # middle of the logic band with a stage every 20 um, and leaf buffers of
-# at most 24 loads beside them. Delay cells are then added at the root
+# at most 24 loads beside them. Cells and nets take different names, which
+# Verilog requires. Delay cells are then added at the root
 # until every load meets hold at both corners with a margin, which costs
 # nothing in shift mode, whose setup has almost the whole 10 ns period.
 set enable_segment 20.0
@@ -197,7 +198,7 @@ foreach inst $old_buffers {
 
 set band_y [microns [expr {($bank_top + [$core yMax]) / 2}]]
 set pin_box [[lindex [[$block findBTerm scan_enable] getBPins] 0] getBBox]
-set root [add_buffer BUFx8_ASAP7_75t_L scan_enable_root scan_enable_trunk_in $port_net \
+set root [add_buffer BUFx8_ASAP7_75t_L scan_enable_root scan_enable_root_net $port_net \
     [list [expr {[microns [$core xMin]] + 1.0}] [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]]
 
 set segments {}
@@ -209,7 +210,7 @@ set trunk_net [[$root findITerm Y] getNet]
 set leaves 0
 foreach segment [lsort -integer [dict keys $segments]] {
     set x [expr {[microns [$core xMin]] + ($segment + 0.5) * $enable_segment}]
-    set stage [add_buffer BUFx6f_ASAP7_75t_L scan_enable_trunk_$segment scan_enable_trunk_$segment $trunk_net \
+    set stage [add_buffer BUFx6f_ASAP7_75t_L scan_enable_trunk_$segment scan_enable_trunk_net_$segment $trunk_net \
         [list $x $band_y]]
     set trunk_net [[$stage findITerm Y] getNet]
     set loads [lsort -command {apply {{a b} {
@@ -224,7 +225,7 @@ foreach segment [lsort -integer [dict keys $segments]] {
             lappend xs $load_x
             lappend ys $load_y
         }
-        set leaf [add_buffer BUFx4f_ASAP7_75t_L scan_enable_leaf_$leaves scan_enable_leaf_$leaves $trunk_net \
+        set leaf [add_buffer BUFx4f_ASAP7_75t_L scan_enable_leaf_$leaves scan_enable_leaf_net_$leaves $trunk_net \
             [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
         foreach iterm $group {
             $iterm connect [[$leaf findITerm Y] getNet]
@@ -256,7 +257,7 @@ for {} {$delay_cells < 10} {incr delay_cells} {
     estimate_parasitics -placement
     set worst [expr {min([enable_hold ff], [enable_hold ss])}]
     if {$worst >= $enable_margin} break
-    set cell [add_buffer HB4xp67_ASAP7_75t_L scan_enable_delay_$delay_cells scan_enable_delay_$delay_cells \
+    set cell [add_buffer HB4xp67_ASAP7_75t_L scan_enable_delay_$delay_cells scan_enable_delay_net_$delay_cells \
         [[$root findITerm A] getNet] [microns_location $root]]
     [[$cell findITerm Y] getNet] setSigType SIGNAL
     [$root findITerm A] disconnect

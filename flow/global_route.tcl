@@ -64,8 +64,11 @@ if {$overflow} {
 # TIMING REPAIR
 # Parasitics now follow the routes. Cells that repair adds or moves are
 # routed again incrementally.
+# Long nets extract heavier than the estimate (runs/rc_regression.rst), and
+# 31 pins of run r13 ended up to 5% over the 320 ps slew limit, so repair
+# keeps a 10% margin on slew and capacitance.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 
 global_route -start_incremental
 detailed_placement

@@ -29,6 +29,8 @@ r11    70dc271  base      final       -8.0     -50.5     +0.1     0         0   
 r11    70dc271  reduced   final       -32.1    -152.9    -15.4    0         0      n/a         first_signoff
 r12    fcf6df8  base      sign-off    +0.5     0         -48.8    0         0      2,301.6     first_signoff
 r12    fcf6df8  reduced   sign-off    -40.2    -765.8    -7.0     0         0      2,351.5     first_signoff
+r13    de523cd  base      sign-off    -16.9    -83.2     +5.7     0         0      2,181.5     closure_r13
+r13    de523cd  reduced   sign-off    -16.1    -29.8     +1.2     0         0      2,212.9     closure_r13
 =====  =======  ========  ==========  =======  ========  =======  ========  =====  ==========  ===============
 
 Run r01's cell area is after the scan swap. Runs r04 and r06 were

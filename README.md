@@ -18,17 +18,18 @@ the south edge, logic in the band above them and in the centre column.
 ## Status
 
 The block is not signed off. Both revisions are built from the frozen RTL
-(commit 6ed95a3) to GDS, LEF, Liberty at SS and FF, netlist and SPEF, and
-`signoff run` has run on both (run r12). The base revision passed 27 of 28
-checks and missed only hold, on a few scan links and on `scan_enable`; the
-reduced revision passed 25 and missed setup by 40 ps, hold by a few
-picoseconds, the clock-pin slew at two flops and the slew at four pins.
-Every miss stands in `signoff/pending` with its figure and cause, and a
-full `signoff run` of each revision's r12 layout, with those rows, reads
-SIGNOFF OPEN (base: 28 checks passed, slack open; reduced: 26 passed,
-slack, clocks and electrical open).
-The table below gives the main figures. CI runs the bench with mutants
-and coverage and places the base revision.
+(commit 6ed95a3) to GDS, LEF, Liberty at SS and FF, netlist and SPEF.
+Run r12 is the last pair of layouts whose full `signoff run` read SIGNOFF
+OPEN with the rows of its time: the base revision missed hold only, and the
+reduced revision setup by 40 ps, hold, clock-pin slew and slew. Run r13
+fitted the wire RC to extraction, stitched the scan chains again after the
+clock tree and gave `scan_enable` a tree of its own: hold then passed in
+both revisions at every corner and mode, and setup missed by 16.9 ps (base)
+and 16.1 ps (reduced). Its layouts carried two faults of the new scan code
+(each chain's first scan input on the `scan_enable` tree, and cell and net
+names that clash), which sign-off found and which are mended in the flow
+but not yet rebuilt (`runs/closure_r13.rst`). Every open item stands in
+`signoff/pending` with its figure and cause.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -37,7 +38,7 @@ and coverage and places the base revision.
 | doorbell to `select_valid`, idle block | 10 cycles | 7 | bench `latency`, commit 6ed95a3 |
 | doorbells under ring load | | 3.047 cycles | bench `ring`, commit 6ed95a3 |
 | RTL line and branch coverage | 90% | 99.3% lines, 99.2% branches | `signoff run`, run r12 |
-| mutants caught | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `signoff run`, run r12 |
+| mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 (three argued equivalent in `doc/plan.rst`) | `signoff run`, run r13 |
 | `clk` setup, SS, extracted | 0 ps | +0.5 ps base, -40.2 ps reduced | `signoff run`, run r12 |
 | hold, SS, TT and FF, both modes | 0 ps | -48.8 ps base (shift, `scan_enable`), -7.0 ps reduced | `signoff run`, run r12 |
 | slew, capacitance, fanout | Liberty and SDC | clean base; reduced 4 pins at up to 0.361 ns against 0.32 | `signoff run`, run r12 |

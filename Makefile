@@ -103,6 +103,14 @@ build/$(1)/modes_shift.rpt: build/$(1)/modes_shift.sha
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call revision_rules,$(revision))))
 
+# Placement pictures with registers coloured by unit; doc/images holds a
+# copy of each, made by this rule.
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+.PHONY: unit-images
+unit-images: $(foreach revision,$(REVISIONS),build/$(revision)/3_place_units.png)
+build/%/3_place_units.png: flow/unit_image.py build/checks/%/3_place.def
+	$(PYTHON_KLAYOUT) flow/unit_image.py build/checks/$*/3_place.def $@
+
 # CHECKS
 check-floorplan: place
 	@status=0; for revision in $(REVISIONS); do \

@@ -15,6 +15,16 @@ The base revision routed and filled (run r12), written by
 `flow/final_image.tcl` with the supply nets hidden: 20 register files along
 the south edge, logic in the band above them and in the centre column.
 
+![placed reduced revision by unit](doc/images/reduced_units.png)
+
+The reduced revision placed (runs r13 and r14 share this placement), drawn
+by `flow/unit_image.py` (`make unit-images`): registers by unit (tenant
+records green, queue bank group orange, VF bank group blue, selection
+output purple, slot sequencer yellow, ring and resets brown, clock tree
+red, `scan_enable` tree pink), with the banks in their group's colour and
+the flattened logic in grey. `doc/images/base_units.png` is the base
+revision.
+
 ## Status
 
 The block is not signed off. Both revisions are built from the frozen RTL

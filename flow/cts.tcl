@@ -188,24 +188,12 @@ proc mean_arrival {} {
 # that no register's own clock net takes a bank's load. The builder's dummy
 # loads drive nothing and are passed over.
 set taps {}
-set nets [list [[$block findBTerm clk] getNet]]
-while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-        set output [[$inst findITerm Y] getNet]
-        if {$output eq "NULL"} continue
-        set leaf 0
-        foreach load [$output getITerms] {
-            if {[string match SDF* [[[$load getInst] getMaster] getName]]} { set leaf 1 }
-        }
-        if {!$leaf} {
-            lappend taps $inst
-            lappend nets $output
-        }
+foreach buffer [tree_buffers [[$block findBTerm clk] getNet]] {
+    set leaf 0
+    foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[string match SDF* [[[$load getInst] getMaster] getName]]} { set leaf 1 }
     }
+    if {!$leaf} { lappend taps $buffer }
 }
 
 set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks]

@@ -123,14 +123,7 @@ set report [open $::env(REV_DIR)/cts_scan_chains.rpt w]
 set chain 0
 set links {}
 foreach flops $chains input $inputs output $outputs {
-    set last [expr {[llength $flops] - 1}]
-    while {$last >= 0 && [foreign_input [lindex $flops $last]]} {
-        incr last -1
-    }
-    if {$last < 0} {
-        error "scan chain $chain has no flop that may end it"
-    }
-    set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+    set flops [end_on_own_flop $flops $chain]
 
     set net $input
     set previous ""

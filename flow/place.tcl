@@ -134,16 +134,7 @@ lappend chains [snake $chain_flops]
 set report [open $::env(REV_DIR)/scan_chains.rpt w]
 set chain 0
 foreach flops $chains {
-    # A chain must not end on a flop fed from the other domain or a reset
-    # port, so the nearest own flop from the end takes the last place.
-    set last [expr {[llength $flops] - 1}]
-    while {$last >= 0 && [foreign_input [lindex $flops $last]]} {
-        incr last -1
-    }
-    if {$last < 0} {
-        error "scan chain $chain has no flop that may end it"
-    }
-    set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+    set flops [end_on_own_flop $flops $chain]
 
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach flop $flops {

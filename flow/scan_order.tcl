@@ -35,3 +35,17 @@ proc foreign_input {inst} {
     }
     return 0
 }
+
+# A chain must not end on a flop fed from the other domain or a reset port,
+# such as a synchronizer's first stage, so the nearest own flop from the end
+# takes the last place.
+proc end_on_own_flop {flops chain} {
+    set last [expr {[llength $flops] - 1}]
+    while {$last >= 0 && [foreign_input [lindex $flops $last]]} {
+        incr last -1
+    }
+    if {$last < 0} {
+        error "scan chain $chain has no flop that may end it"
+    }
+    concat [lreplace $flops $last $last] [list [lindex $flops $last]]
+}

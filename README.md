@@ -39,7 +39,9 @@ and 16.1 ps (reduced). Its layouts carried two faults of the new scan code
 (each chain's first scan input on the `scan_enable` tree, and cell and net
 names that clash), which sign-off found and which are mended in the flow
 but not yet rebuilt (`runs/closure_r13.rst`). Every open item stands in
-`signoff/pending` with its figure and cause.
+`signoff/pending` with its figure and cause. The table gives run r13's
+figures (flow of commit de523cd) where that run measured them, and run
+r12's otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -49,19 +51,19 @@ but not yet rebuilt (`runs/closure_r13.rst`). Every open item stands in
 | doorbells under ring load | | 3.047 cycles | bench `ring`, commit 6ed95a3 |
 | RTL line and branch coverage | 90% | 99.3% lines, 99.2% branches | `signoff run`, run r12 |
 | mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 (three argued equivalent in `doc/plan.rst`) | `signoff run`, run r13 |
-| `clk` setup, SS, extracted | 0 ps | +0.5 ps base, -40.2 ps reduced | `signoff run`, run r12 |
-| hold, SS, TT and FF, both modes | 0 ps | -48.8 ps base (shift, `scan_enable`), -7.0 ps reduced | `signoff run`, run r12 |
-| slew, capacitance, fanout | Liberty and SDC | clean base; reduced 4 pins at up to 0.361 ns against 0.32 | `signoff run`, run r12 |
-| clock-pin slew at TT | 60 ps | 45.4 ps base; 66.9 ps reduced (2 pins) | `signoff run`, run r12 |
-| SLVT share of cells | 28% | 19.5% base, 20.7% reduced | `check_vt_mix.py`, run r12 |
-| utilization, base | 50% | 48.7% synthesized, 50.8% placed | run r10 |
-| utilization, reduced | about 54% | 54.7% synthesized, 57.4% placed | run r10 |
+| `clk` setup, SS, extracted | 0 ps | -16.9 ps base, -16.1 ps reduced (r12: +0.5, -40.2) | `signoff run`, run r13 |
+| hold, SS, TT and FF, both modes | 0 ps | +5.7 ps base, +1.2 ps reduced (r12: -48.8, -7.0) | `signoff run`, run r13 |
+| slew, capacitance, fanout | Liberty and SDC | slew over 0.32 ns at 31 pins base (0.325 ns) and 26 reduced (0.348 ns) | `signoff run`, run r13 |
+| clock-pin slew at TT | 60 ps | 58.3 ps base; 68.4 ps reduced (48 pins) | `signoff run`, run r13 |
+| SLVT share of cells | 28% | 19.6% base, 21.4% reduced | `check_vt_mix.py`, run r13 |
+| utilization, base | 50% | 48.7% synthesized, 50.6% placed | run r13 |
+| utilization, reduced | about 54% | 54.7% synthesized, 57.4% placed | run r13 |
 | outline, base | 4:1 | 204.12 x 51.03 um (4.00:1), 10,416.2 um2 | run r10 |
 | outline, reduced | top 4% of the height removed | 204.12 x 48.87 um, 9,975.3 um2 (8 rows, 2.16 um, 4.2%) | run r10 |
 | static IR drop per rail | 3% | 2.61% base, 2.61% reduced (estimate) | `signoff run`, run r12 |
-| global route overflow | 0 | 0, both revisions | run r12 |
-| DRC, LVS, routing | clean | clean, both revisions (the deck on 36 of 126 windows) | `signoff run`, run r12 |
-| pin comparison between revisions | kept edges unchanged | south 68, west 31, east 26 unchanged; north 34 moved down 2.16 um | `compare_pins.py`, run r12 |
+| global route overflow | 0 | 0, both revisions | run r13 |
+| DRC, LVS, routing | clean | DRC clean; 8 open nets on each revision from a scan fault, mended in the flow (r12: all clean) | `signoff run`, run r13 |
+| pin comparison between revisions | kept edges unchanged | south 68, west 31, east 26 unchanged; north 34 moved down 2.16 um, on the DEFs and the LEF abstracts | `compare_pins.py`, run r13 |
 
 Bank timing and power rest on the register files' typical-only Liberty
 and are estimates. How each figure came about is in `runs/`.

@@ -75,6 +75,47 @@ for {set round 0} {$round < 20} {incr round} {
     puts "round $round: [dict size $candidates] candidates, $swapped swapped,[slacks]"
     if {$slvt + 1 > $slvt_limit * $cells} break
 }
+
+# SLEW
+# Long routes extract heavier than their global-route estimate, and the swaps
+# above add input capacitance, so a few nets end over the 320 ps limit (run
+# r14: 21 pins on two nets at SS). Their drivers go to SLVT, which drives
+# harder from the same footprint. The search stops at 300 ps to keep a margin
+# for the sign-off extraction.
+set_max_transition 300 [current_design]
+set slew_swapped 0
+set slew_left {}
+for {set round 0} {$round < 3} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach {- name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] $name
+        }
+    }
+    if {![dict size $drivers]} break
+    set slew_left {}
+    dict for {inst name} $drivers {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base vt]} {
+            lappend slew_left "[$inst getName] ($master) at $name"
+            continue
+        }
+        if {$slvt + 1 > $slvt_limit * $cells} {
+            lappend slew_left "[$inst getName] ($master) at $name, SLVT budget spent"
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        incr slvt
+        incr slew_swapped
+    }
+    puts "slew round $round: [dict size $drivers] drivers, $slew_swapped swapped,[slacks]"
+    if {[llength $slew_left] == [dict size $drivers]} break
+}
 set after [slacks]
 
 # REPORTS
@@ -83,6 +124,10 @@ puts $report "before$before"
 puts $report "after $after"
 puts $report [format "cells swapped to SLVT %d, SLVT %d of %d cells (%.1f%%)" $swapped $slvt $cells \
     [expr {100.0 * $slvt / $cells}]]
+puts $report "slew drivers swapped to SLVT $slew_swapped, left over 300 ps [llength $slew_left]"
+foreach line $slew_left {
+    puts $report "  $line"
+}
 close $report
 file delete $output/eco.spef
 

@@ -82,6 +82,20 @@ global_route -end_incremental -congestion_report_file $output/grt_congestion_rep
 # iterations.
 estimate_parasitics -global_routing
 repair_timing -setup -max_iterations 300 -skip_last_gasp -verbose
+
+# Nets that repair changed are timed from the placement estimate until they
+# are routed again, and under the crowded upper layers of the reduced band
+# some of them then detour on M1 to M4 (run r14 reduced: a bank_take net
+# grew from 30 to 42 um, and the stage went from +1.4 to -41.5 ps). Repair
+# therefore runs a second round on the new routes, and design repair follows
+# it for the slews that timing repair leaves.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $output/grt_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -max_iterations 150 -skip_last_gasp -verbose
+repair_design -slew_margin 10 -cap_margin 10
 unset_case_analysis [get_ports scan_enable]
 repair_timing -hold -hold_margin 15 -verbose
 set_case_analysis 0 [get_ports scan_enable]

@@ -80,12 +80,32 @@ for {set round 0} {$round < 20} {incr round} {
 # Long routes extract heavier than their global-route estimate, and the swaps
 # above add input capacitance, so a few nets end over the 320 ps limit (run
 # r14: 21 pins on two nets at SS). Their drivers go to SLVT, which drives
-# harder from the same footprint. The search stops at 300 ps to keep a margin
-# for the sign-off extraction.
+# harder from the same footprint, and a driver that is SLVT already takes
+# the next size of its own flavour that drives at least twice as hard.
+# flow/eco_apply.tcl places and routes the resized cells again. The search
+# stops at 300 ps to keep a margin for the sign-off extraction.
+proc larger_master {name} {
+    set pattern {^([A-Z0-9]+?)x(\d*)(?:p(\d+))?(f?)_ASAP7_75t_(SL|L|R)$}
+    if {![regexp $pattern $name -> function whole fraction - vt]} { return "" }
+    set drive [expr {($whole eq "" ? 0 : $whole) + ($fraction eq "" ? 0 : "0.$fraction")}]
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {![regexp $pattern [$master getName] -> other_function other_whole other_fraction - other_vt]} continue
+            if {$other_function ne $function || $other_vt ne $vt} continue
+            set other_drive [expr {($other_whole eq "" ? 0 : $other_whole) + ($other_fraction eq "" ? 0 : "0.$other_fraction")}]
+            if {$other_drive < 2 * $drive} continue
+            if {$best eq "" || $other_drive < [lindex $best 1]} { set best [list [$master getName] $other_drive] }
+        }
+    }
+    return [lindex $best 0]
+}
+
 set_max_transition 300 [current_design]
 set slew_swapped 0
+set slew_resized 0
 set slew_left {}
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
     set text [sta::redirect_string_end]
@@ -101,30 +121,69 @@ for {set round 0} {$round < 3} {incr round} {
     set slew_left {}
     dict for {inst name} $drivers {
         set master [[$inst getMaster] getName]
-        if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base vt]} {
+        if {[regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base vt] && $slvt + 1 <= $slvt_limit * $cells} {
+            $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+            incr slvt
+            incr slew_swapped
+            continue
+        }
+        set larger [larger_master $master]
+        if {$larger eq ""} {
             lappend slew_left "[$inst getName] ($master) at $name"
             continue
         }
-        if {$slvt + 1 > $slvt_limit * $cells} {
-            lappend slew_left "[$inst getName] ($master) at $name, SLVT budget spent"
-            continue
-        }
-        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-        incr slvt
-        incr slew_swapped
+        $inst swapMaster [[ord::get_db] findMaster $larger]
+        incr slew_resized
     }
-    puts "slew round $round: [dict size $drivers] drivers, $slew_swapped swapped,[slacks]"
+    puts "slew round $round: [dict size $drivers] drivers, $slew_swapped swapped, $slew_resized resized,[slacks]"
     if {[llength $slew_left] == [dict size $drivers]} break
 }
 set after [slacks]
+
+# HOLD
+# What the clock tree and global route left after extraction, in both modes:
+# functional with scan_enable held at 0, and with it free, which gives the
+# shift paths into SE and SI. Each failing load pin gets a chain of delay
+# cells, as many as its miss needs at about 10 ps a cell at FF, where its
+# setup slack at SS leaves twice that room. flow/eco_apply.tcl inserts them.
+set hold_margin 5.0
+set cell_delay 10.0
+set misses {}
+foreach case {held free} {
+    if {$case eq "free"} { unset_case_analysis [get_ports scan_enable] }
+    foreach scene {ss ff} {
+        foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 500 \
+                -endpoint_path_count 1 -slack_max [expr {$hold_margin * 1e-12}]] {
+            if {[[$path_end pin] is_top_level_port]} continue
+            set pin [get_full_name [$path_end pin]]
+            set need [expr {$hold_margin - 1e12 * [$path_end slack]}]
+            if {![dict exists $misses $pin] || [dict get $misses $pin] < $need} { dict set misses $pin $need }
+        }
+    }
+    if {$case eq "free"} { set_case_analysis 0 [get_ports scan_enable] }
+}
+set hold_list [open $output/eco_hold.txt w]
+set skipped 0
+dict for {pin need} $misses {
+    set cells [expr {min(8, int(ceil($need / $cell_delay)))}]
+    set setup [lindex [find_timing_paths -path_delay max -to [get_pins $pin] -scenes ss] 0]
+    if {$setup ne "" && 1e12 * [$setup slack] < 2.0 * $cells * $cell_delay} {
+        incr skipped
+        continue
+    }
+    puts $hold_list [list $pin $cells [format %.1f $need]]
+}
+close $hold_list
+puts "hold: [dict size $misses] load pins miss by up to [tcl::mathfunc::max 0 {*}[dict values $misses]] ps, $skipped left for lack of setup room"
 
 # REPORTS
 set report [open $output/eco.rpt w]
 puts $report "before$before"
 puts $report "after $after"
+puts $report "hold: [dict size $misses] load pins below the $hold_margin ps margin, $skipped without setup room for delay cells"
 puts $report [format "cells swapped to SLVT %d, SLVT %d of %d cells (%.1f%%)" $swapped $slvt $cells \
     [expr {100.0 * $slvt / $cells}]]
-puts $report "slew drivers swapped to SLVT $slew_swapped, left over 300 ps [llength $slew_left]"
+puts $report "slew drivers swapped to SLVT $slew_swapped, resized $slew_resized, left over 300 ps [llength $slew_left]"
 foreach line $slew_left {
     puts $report "  $line"
 }

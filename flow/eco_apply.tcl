@@ -1,9 +1,14 @@
+source flow/settings/place.tcl
+source flow/corners.tcl
+
 read_db $::env(REV_DIR)/5_2_route.odb
 set block [ord::get_db_block]
 set output $::env(REV_DIR)
+source $platform/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Every cell takes the master that flow/eco.tcl chose for it.
-set changed 0
+# CHOICES OF flow/eco.tcl
+set masters {}
 set list [open $output/eco_swaps.txt]
 while {[gets $list line] >= 0} {
     lassign $line name master
@@ -12,12 +17,142 @@ while {[gets $list line] >= 0} {
         error "the ECO names $name, which the routed database does not hold"
     }
     if {[[$inst getMaster] getName] ne $master} {
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        incr changed
+        dict set masters $inst [[ord::get_db] findMaster $master]
     }
 }
 close $list
-puts "eco: $changed cells take a new master"
+
+set entries {}
+set list [open $output/eco_hold.txt]
+while {[gets $list line] >= 0} {
+    lappend entries $line
+}
+close $list
+
+# A new master of another width must be placed again. One of the same width
+# is a flavour swap and waits until after the route.
+set resized {}
+set swaps {}
+dict for {inst master} $masters {
+    if {[$master getWidth] != [[$inst getMaster] getWidth]} {
+        lappend resized $inst
+    } else {
+        dict set swaps $inst $master
+    }
+}
+
+# RESIZE AND HOLD CELLS
+# Delay cells go in front of each load pin that flow/eco.tcl listed, beside
+# it. Only new and resized cells are legalized, and the nets of every cell
+# that moved are routed again.
+set added {}
+if {[llength $resized] || [llength $entries]} {
+    global_route -start_incremental
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before $inst [$inst getLocation]
+    }
+
+    foreach inst $resized {
+        $inst swapMaster [dict get $masters $inst]
+    }
+
+    set index 0
+    foreach entry $entries {
+        lassign $entry pin cells
+        set pins [get_pins -quiet $pin]
+        if {![llength $pins]} { error "the ECO names $pin, which the routed database does not hold" }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pins]]
+        lassign [$inst getLocation] x y
+        set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+        for {set cell 0} {$cell < $cells} {incr cell} {
+            insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pins -location $location \
+                -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+            incr index
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![dict exists $before $inst]} { lappend added $inst }
+    }
+
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added && $inst ni $resized} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+
+    set nets {}
+    foreach inst [$block getInsts] {
+        set changed [expr {$inst in $added || $inst in $resized}]
+        if {!$changed && [dict get $before $inst] eq [$inst getLocation]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] 1 }
+        }
+    }
+    puts "eco: [llength $resized] cells resized, [llength $added] delay cells, [dict size $nets] nets routed again"
+    foreach name [dict keys $nets] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+
+    # The router's result depends on its thread count, as in
+    # flow/detail_route.tcl.
+    set_thread_count 7
+
+    # A changed cell can take the only access point of an untouched
+    # neighbour's pin, and the router then stops on that pin (DRT-1231).
+    # Its net is unrouted too, and the route runs again.
+    for {set attempt 0} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $output/5_3_eco_drc.rpt -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+        if {![llength $pins] || $attempt == 4} {
+            write_db $output/5_3_eco_failed.odb
+            error "the ECO route stopped: $message"
+        }
+        foreach {- pin} $pins {
+            set separator [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+            if {$inst eq "NULL"} { error "the router names $pin, which the database does not hold" }
+            set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
+            puts "eco: routing [$net getName] again for $pin"
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+    set violations 0
+    if {[file exists $output/5_3_eco_drc.rpt]} {
+        set violations [llength [regexp -all -inline -line {^violation type} [exec cat $output/5_3_eco_drc.rpt]]]
+    }
+    if {$violations} {
+        write_db $output/5_3_eco_failed.odb
+        error "the ECO route leaves $violations router violations"
+    }
+}
+
+# FLAVOUR SWAPS
+# The flavours of a cell share its footprint and pins, so these need no new
+# placement or routing.
+dict for {inst master} $swaps {
+    $inst swapMaster $master
+}
+
+set report [open $output/eco_apply.rpt w]
+puts $report "cells with a new flavour [dict size $swaps]"
+puts $report "cells resized [llength $resized]"
+puts $report "delay cells [llength $added] in front of [llength $entries] load pins"
+close $report
+puts "eco: [dict size $swaps] flavour swaps, [llength $resized] resized, [llength $added] delay cells"
 
 write_db $output/5_3_eco.odb
 file copy -force constraints/func.sdc $output/5_3_eco.sdc

@@ -31,6 +31,8 @@ r12    fcf6df8  base      sign-off    +0.5     0         -48.8    0         0   
 r12    fcf6df8  reduced   sign-off    -40.2    -765.8    -7.0     0         0      2,351.5     first_signoff
 r13    de523cd  base      sign-off    -16.9    -83.2     +5.7     0         0      2,181.5     closure_r13
 r13    de523cd  reduced   sign-off    -16.1    -29.8     +1.2     0         0      2,212.9     closure_r13
+r14    d0751c3  base      sign-off    +0.8     0         +7.3     0         0      2,181.6     closure_r14
+r14    d0751c3  reduced   global rt.  -41.5    -597.9    +10.9    0         n/a    n/a         closure_r14
 =====  =======  ========  ==========  =======  ========  =======  ========  =====  ==========  ===============
 
 Run r01's cell area is after the scan swap. Runs r04 and r06 were

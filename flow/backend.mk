@@ -2,14 +2,15 @@
 # Clock tree, routing, final layout and views for each revision. The rules
 # use REVISIONS, stamp, run, OPENROAD and PYTHON from the Makefile, so this
 # file is included after them.
-.PHONY: cts global-route route eco final views backend
+.PHONY: cts global-route route eco final views stage-slack backend
 
-backend: final views
+backend: final views stage-slack
 cts: $(foreach revision,$(REVISIONS),build/$(revision)/4_cts.odb)
 global-route: $(foreach revision,$(REVISIONS),build/$(revision)/5_1_grt.odb)
 route: $(foreach revision,$(REVISIONS),build/$(revision)/5_2_route.odb)
 eco: $(foreach revision,$(REVISIONS),build/$(revision)/5_3_eco.odb)
 final: $(foreach revision,$(REVISIONS),build/$(revision)/6_final.odb build/$(revision)/6_final.gds)
+stage-slack: $(foreach revision,$(REVISIONS),build/$(revision)/stage_slack.rpt)
 
 # $(call view_files,REVISION) names the views handed to chip integration.
 view_files = $(addprefix tx_scheduler_$(1),.gds .lef .v _ss.spef _ff.spef _tt.spef _func.sdc _shift.sdc \
@@ -65,6 +66,11 @@ build/$(1)/6_final.gds: flow/gds.py build/$(1)/6_final.odb
 	@/usr/bin/time -f "$(1) gds %e s" -o build/$(1)/gds.time \
 		$(PYTHON) flow/gds.py build/$(1)/6_final.def $$@ > build/$(1)/gds.log 2>&1 \
 		|| { tail -30 build/$(1)/gds.log; exit 1; }
+
+build/$(1)/stage_slack.sha: flow/stage_slack.tcl flow/corners.tcl constraints/func.sdc build/$(1)/6_final.odb FORCE
+	$$(stamp)
+build/$(1)/stage_slack.rpt: build/$(1)/stage_slack.sha
+	$$(call run,stage_slack,$(1))
 
 build/$(1)/6_final_png.sha: flow/final_image.tcl build/$(1)/6_final.odb FORCE
 	$$(stamp)

@@ -122,9 +122,11 @@ otherwise regroups the gates across pairs by arrival time. The placement
 step finds each bank's read-data loads and holds them in the rows above the
 pair's channel while the rest is placed. Both debits, with and without the quantum,
 are computed at once and the sign of the first selects. The 16 queue banks
-are clocked about 50 ps early, which helps stage 2 and their hold and costs
-stage 1, which has room. The VF banks stay at the mean arrival because their
-read address comes straight from the doorbell and return ports.
+are clocked 100 ps early, which helps stage 2 and their hold and costs
+stage 1, which has room. The figure comes from the stage table that
+``make stage-slack`` writes for each final layout (runs/closure_r15.rst).
+The VF banks stay at the mean arrival because their read address comes
+straight from the doorbell and return ports.
 
 Clocks and resets
 -----------------

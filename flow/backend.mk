@@ -52,7 +52,15 @@ build/$(1)/5_3_eco.sha: flow/eco.tcl flow/eco_apply.tcl flow/corners.tcl constra
 	$$(stamp)
 build/$(1)/5_3_eco.odb: build/$(1)/5_3_eco.sha
 	$$(call run,eco,$(1))
-	$$(call run,eco_apply,$(1))
+	@rm -f build/$(1)/eco_unroute.txt
+	@for attempt in 1 2 3 4 5; do \
+		echo "$(1): eco_apply $$$$attempt"; \
+		env REV=$(1) REV_DIR=build/$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/eco_apply.tcl \
+			> build/$(1)/eco_apply.log 2>&1 && break; \
+		if [ $$$$attempt = 5 ] || ! grep -q "routed again in a new session" build/$(1)/eco_apply.log; then \
+			tail -30 build/$(1)/eco_apply.log; exit 1; \
+		fi; \
+	done
 	@cat build/$(1)/eco.rpt
 
 build/$(1)/6_final.sha: flow/final.tcl flow/corners.tcl constraints/func.sdc build/$(1)/5_3_eco.odb FORCE

@@ -82,6 +82,8 @@ for {set round 0} {$round < 20} {incr round} {
 # r14: 21 pins on two nets at SS). Their drivers go to SLVT, which drives
 # harder from the same footprint, and a driver that is SLVT already takes
 # the next size of its own flavour that drives at least twice as hard.
+# A cell is resized once: after a resize this session still read the pin of
+# run r14's net3844 over 300 ps, where the layout extracted again read 235.
 # flow/eco_apply.tcl places and routes the resized cells again. The search
 # stops at 300 ps to keep a margin for the sign-off extraction.
 proc larger_master {name} {
@@ -104,6 +106,7 @@ proc larger_master {name} {
 set_max_transition 300 [current_design]
 set slew_swapped 0
 set slew_resized 0
+set resized {}
 set slew_left {}
 for {set round 0} {$round < 4} {incr round} {
     sta::redirect_string_begin
@@ -128,11 +131,12 @@ for {set round 0} {$round < 4} {incr round} {
             continue
         }
         set larger [larger_master $master]
-        if {$larger eq ""} {
+        if {$larger eq "" || [dict exists $resized $inst]} {
             lappend slew_left "[$inst getName] ($master) at $name"
             continue
         }
         $inst swapMaster [[ord::get_db] findMaster $larger]
+        dict set resized $inst 1
         incr slew_resized
     }
     puts "slew round $round: [dict size $drivers] drivers, $slew_swapped swapped, $slew_resized resized,[slacks]"
@@ -146,7 +150,9 @@ set after [slacks]
 # shift paths into SE and SI. Each failing load pin gets a chain of delay
 # cells, as many as its miss needs at about 10 ps a cell at FF, where its
 # setup slack at SS leaves twice that room. flow/eco_apply.tcl inserts them.
-set hold_margin 5.0
+# The margin is 10 ps because the ECO route also moves untouched wires: in
+# run r15 a scan_in link went from above 5 ps here to -1.8 ps at SS.
+set hold_margin 10.0
 set cell_delay 10.0
 set misses {}
 foreach case {held free} {
@@ -165,13 +171,13 @@ foreach case {held free} {
 set hold_list [open $output/eco_hold.txt w]
 set skipped 0
 dict for {pin need} $misses {
-    set cells [expr {min(8, int(ceil($need / $cell_delay)))}]
+    set count [expr {min(8, int(ceil($need / $cell_delay)))}]
     set setup [lindex [find_timing_paths -path_delay max -to [get_pins $pin] -scenes ss] 0]
-    if {$setup ne "" && 1e12 * [$setup slack] < 2.0 * $cells * $cell_delay} {
+    if {$setup ne "" && 1e12 * [$setup slack] < 2.0 * $count * $cell_delay} {
         incr skipped
         continue
     }
-    puts $hold_list [list $pin $cells [format %.1f $need]]
+    puts $hold_list [list $pin $count [format %.1f $need]]
 }
 close $hold_list
 puts "hold: [dict size $misses] load pins miss by up to [tcl::mathfunc::max 0 {*}[dict values $misses]] ps, $skipped left for lack of setup room"

@@ -96,6 +96,13 @@ if {[llength $resized] || [llength $entries]} {
             if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] 1 }
         }
     }
+    if {[file exists $output/eco_unroute.txt]} {
+        set list [open $output/eco_unroute.txt]
+        foreach name [split [string trim [read $list]] "\n"] {
+            dict set nets $name 1
+        }
+        close $list
+    }
     puts "eco: [llength $resized] cells resized, [llength $added] delay cells, [dict size $nets] nets routed again"
     foreach name [dict keys $nets] {
         set wire [[$block findNet $name] getWire]
@@ -109,26 +116,26 @@ if {[llength $resized] || [llength $entries]} {
 
     # A changed cell can take the only access point of an untouched
     # neighbour's pin, and the router then stops on that pin (DRT-1231).
-    # Its net is unrouted too, and the route runs again.
-    for {set attempt 0} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $output/5_3_eco_drc.rpt -verbose 1} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} break
+    # Rerun in the same session, the route left shorts on the resized net
+    # (run r15), so the pin's net is listed and the stage starts again in a
+    # new session, which unroutes the listed nets with the others.
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $output/5_3_eco_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
         set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
-        if {![llength $pins] || $attempt == 4} {
-            write_db $output/5_3_eco_failed.odb
+        if {![llength $pins]} {
             error "the ECO route stopped: $message"
         }
+        set list [open $output/eco_unroute.txt a]
         foreach {- pin} $pins {
             set separator [string last / $pin]
             set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
             if {$inst eq "NULL"} { error "the router names $pin, which the database does not hold" }
-            set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
-            puts "eco: routing [$net getName] again for $pin"
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            puts $list [[[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet] getName]
         }
+        close $list
+        error "no access point on [join [lmap {- pin} $pins {set pin}] {, }]: its net is listed to be routed again in a new session"
     }
     set violations 0
     if {[file exists $output/5_3_eco_drc.rpt]} {

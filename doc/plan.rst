@@ -122,9 +122,11 @@ otherwise regroups the gates across pairs by arrival time. The placement
 step finds each bank's read-data loads and holds them in the rows above the
 pair's channel while the rest is placed. Both debits, with and without the quantum,
 are computed at once and the sign of the first selects. The 16 queue banks
-are clocked 100 ps early, which helps stage 2 and their hold and costs
-stage 1, which has room. The figure comes from the stage table that
-``make stage-slack`` writes for each final layout (runs/closure_r15.rst).
+are clocked 82 ps early, which helps stage 2 and their hold and costs
+stage 1, which has room. The stage table that ``make stage-slack`` writes
+for each final layout shows the balance (runs/closure_r15.rst). Stage 2 also
+starts at the bank select registers beside each pair, which stay on the
+register tree, so a larger advance only moves the limit to them.
 The VF banks stay at the mean arrival because their read address comes
 straight from the doorbell and return ports.
 

@@ -161,10 +161,11 @@ estimate_parasitics -placement
 # the ports, so they stay at the mean. The advance was 50 ps until run r10,
 # whose routed base layout missed stage 2 by 14 ps while stage 1 had 24 ps
 # to spare at the queue banks' read address. At 68 ps (run r11) stage 2
-# still missed by 8 ps with 29 ps left in stage 1, so it went to 82 ps. Run
-# r15 at 82 ps left stage 1 with 36 ps (base) and 53 ps (reduced) and stage 2
-# with +3.8 and -3.8 ps (make stage-slack), so it is 100 ps.
-set queue_advance 100.0
+# still missed by 8 ps with 29 ps left in stage 1, so it is 82 ps. At 100 ps
+# (run r16) the tree grew 13 ps at the mean, the bank select registers that
+# launch stage 2 beside the read data came 40 ps late, and the reduced
+# revision read -97 ps at global route.
+set queue_advance 82.0
 set tolerance 5.0
 set wire_delay 0.2   ;# ps per um from a tap to a driver
 

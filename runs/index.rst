@@ -33,6 +33,9 @@ r13    de523cd  base      sign-off    -16.9    -83.2     +5.7     0         0   
 r13    de523cd  reduced   sign-off    -16.1    -29.8     +1.2     0         0      2,212.9     closure_r13
 r14    d0751c3  base      sign-off    +0.8     0         +7.3     0         0      2,181.6     closure_r14
 r14    d0751c3  reduced   global rt.  -41.5    -597.9    +10.9    0         n/a    n/a         closure_r14
+r15    c708c07  base      sign-off    +3.4     0         +8.0     0         0      2,181.8     closure_r15
+r15    c708c07  reduced   sign-off    -3.8     -4.6      +5.4     0         0      2,219.6     closure_r15
+r16    655e0db  reduced   global rt.  -97.0    -21,117   +15.1    0         n/a    n/a         closure_r16
 =====  =======  ========  ==========  =======  ========  =======  ========  =====  ==========  ===============
 
 Run r01's cell area is after the scan swap. Runs r04 and r06 were

@@ -38,6 +38,8 @@ puts "before$before"
 # to wire-load models, so the swaps are chosen here from the extracted
 # timing. Each round takes every LVT and RVT cell on the failing paths to
 # SLVT, and SLVT stays under the specification's 28% of cells.
+# Margins are in ps, the libraries' time unit, in which find_timing_paths
+# takes its slack bound.
 set margin 2.0
 set slvt_limit 0.26
 set cells 0
@@ -53,7 +55,7 @@ set swapped 0
 for {set round 0} {$round < 20} {incr round} {
     set candidates {}
     foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 2000 -endpoint_path_count 1 \
-            -slack_max [expr {$margin * 1e-12}]] {
+            -slack_max $margin] {
         foreach pin [[$path_end path] pins] {
             set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
             if {$inst eq "NULL"} continue
@@ -159,7 +161,7 @@ foreach case {held free} {
     if {$case eq "free"} { unset_case_analysis [get_ports scan_enable] }
     foreach scene {ss ff} {
         foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 500 \
-                -endpoint_path_count 1 -slack_max [expr {$hold_margin * 1e-12}]] {
+                -endpoint_path_count 1 -slack_max $hold_margin] {
             if {[[$path_end pin] is_top_level_port]} continue
             set pin [get_full_name [$path_end pin]]
             set need [expr {$hold_margin - 1e12 * [$path_end slack]}]

@@ -93,11 +93,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $output/grt_congestion_repair.rpt
 
-# The routed wires then extract 35 to 52 ps slower than this estimate (run
-# r15), and the ECO's swaps recovered only 31 ps of it on the reduced
-# revision, so the second round aims 10 ps above zero.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -max_iterations 150 -skip_last_gasp -verbose
+repair_timing -setup -max_iterations 150 -skip_last_gasp -verbose
 repair_design -slew_margin 10 -cap_margin 10
 unset_case_analysis [get_ports scan_enable]
 repair_timing -hold -hold_margin 15 -verbose

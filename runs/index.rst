@@ -36,6 +36,8 @@ r14    d0751c3  reduced   global rt.  -41.5    -597.9    +10.9    0         n/a 
 r15    c708c07  base      sign-off    +3.4     0         +8.0     0         0      2,181.8     closure_r15
 r15    c708c07  reduced   sign-off    -3.8     -4.6      +5.4     0         0      2,219.6     closure_r15
 r16    655e0db  reduced   global rt.  -97.0    -21,117   +15.1    0         n/a    n/a         closure_r16
+r17    40da1ef  base      final       +2.3     0         +1.2     0         0      n/a         closure_r17
+r17    40da1ef  reduced   final       -7.0     -41.7     +1.0     0         0      n/a         closure_r17
 =====  =======  ========  ==========  =======  ========  =======  ========  =====  ==========  ===============
 
 Run r01's cell area is after the scan swap. Runs r04 and r06 were

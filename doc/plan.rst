@@ -273,6 +273,40 @@ of 0.27 um rows, so the reduced revision removes 8 rows (2.16 um, 4.2% of
 the base height) rather than exactly 4%. The logic band above the macros is
 15.2 um high in the base revision and 13.1 um in the reduced one.
 
+Timing closure
+~~~~~~~~~~~~~~
+
+Setup and hold are repaired on the clock tree's database at global route,
+in two rounds. Each round is followed by incremental routing, because nets
+that repair changes are timed from the placement estimate until they are
+routed, and in the crowded upper layers of the reduced band some of them
+detour on M1 to M4 (runs/closure_r14.rst). Design repair keeps a 10% slew
+and capacitance margin, and hold repair runs with ``scan_enable`` free so
+that shift paths are repaired too.
+
+Extracted wires are still 35 to 60 ps slower than the global-route
+estimate, mostly on long buses. The routed ECO (``flow/eco.tcl`` and
+``flow/eco_apply.tcl``) takes up that residue from the flow's own
+extraction:
+
+* every LVT and RVT cell on a path with less than 2 ps of setup slack goes
+  to SLVT, with SLVT held under 26% of cells against the specification's 28%
+* the driver of a pin over 300 ps of slew goes to SLVT, and a driver that is
+  SLVT already takes the next size that drives at least twice as hard
+* a load pin with less than 10 ps of hold in either mode gets delay cells,
+  where its setup slack leaves twice their delay
+
+Flavour swaps keep the footprint and need no routing. Resized and new cells
+are legalized with every other cell locked, and the nets of every cell that
+moved are routed again. When the router finds no access point on an
+untouched pin next to a changed cell (DRT-1231), that pin's net is listed
+and the stage starts again in a new session, which routes it with the
+others. The stage fails on any router violation that is left.
+
+The stage table (``make stage-slack``) gives the worst slack of each stage
+of the selection loop on the final layout, and the queue bank advance is
+set from it.
+
 RTL freeze
 ~~~~~~~~~~
 

@@ -38,6 +38,8 @@ r15    c708c07  reduced   sign-off    -3.8     -4.6      +5.4     0         0   
 r16    655e0db  reduced   global rt.  -97.0    -21,117   +15.1    0         n/a    n/a         closure_r16
 r17    40da1ef  base      final       +2.3     0         +1.2     0         0      n/a         closure_r17
 r17    40da1ef  reduced   final       -7.0     -41.7     +1.0     0         0      n/a         closure_r17
+r18    46eff69  base      sign-off    +7.7     0         +10.3    0         0      2,181.9     closure_r18
+r18    46eff69  reduced   sign-off    -3.8     -4.7      +5.2     0         0      2,220.0     closure_r18
 =====  =======  ========  ==========  =======  ========  =======  ========  =====  ==========  ===============
 
 Run r01's cell area is after the scan swap. Runs r04 and r06 were
@@ -47,3 +49,7 @@ r07 are after the clock tree, with hold at FF. Hold at placement is with
 ideal clocks and says little. From r08 on, routed and final slacks are
 from extracted wires, and hold is the worst of SS and FF. DRC is the
 router's own count.
+
+Run r17 was judged on the flow's own extraction only. Run r18 is release
+1.0, built by one ``make signoff`` in a fresh checkout of commit 46eff69;
+its base revision reads SIGNOFF PASS.

@@ -75,9 +75,9 @@ Clock slew on the reduced revision
 Sign-off found 4 clock pins over 60 ps at TT only (worst 70.2 ps at
 ``g_tenant[12].stored[12]_reg/CLK``). That flop stands at x = 2.3 um, 16.4
 um west of its leaf buffer (a ``BUFx24`` at x = 18.7 um), whose six other
-loads are within 4.5 um. The driver's own slew is 23 ps. How the single
-long branch adds 47 ps was not traced in the parasitics, since 16 um of
-clock wire would be expected to add far less. The far-sink rule of the
+loads are within 4.5 um. The driver's own slew is 23 ps. The single long
+branch has 2.33 kohm in the extracted parasitics of run r18, the same tree
+(runs/closure_r18.rst). The far-sink rule of the
 clock tree buffers only registers more than 30 um from their leaf and does
 not walk the gated trees. Changing it was not tried, because it changes
 the clock tree of both revisions.

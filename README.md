@@ -48,7 +48,8 @@ fails on it:
   row.
 * the clock-pin slew at TT is 70.2 ps against 60 at 4 pins of one tenant
   record, whose flop stands 16.4 um from its leaf buffer. SS and FF pass.
-  How the branch adds 47 ps of edge was not traced.
+  The branch to it has 2.33 kohm in the extracted SS parasitics, against
+  0.65 to 0.74 kohm to the buffer's other loads.
 * placed utilization is 57.4% against the outline check's 52 to 56%
   (54.7% by the synthesized cells, from which the outline was sized).
 

@@ -89,6 +89,17 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L 
 # further than 30 um from its leaf driver is moved to a buffer beside it,
 # fed from the nearest buffer of its own tree, which for those two is the
 # root by the west pin.
+#
+# The gated trees were not walked until run r18, in whose reduced revision
+# 62 registers stood more than 30 um from their leaf in the gated trees of
+# the tenant records. Four clock pins there ended at 64.5 to 70.2 ps at TT
+# against 60; the worst, u_tenant_state.g_tenant[12].g_record.stored[12],
+# stood 65.6 um west of its leaf, behind 2.33 kohm of route, against 0.65
+# to 0.74 kohm to the leaf's other loads. The rule now walks the tree behind
+# each clock gate as well, and feeds a far buffer there from the nearest
+# cell that drives the tree's leaves, so that the far buffer stands at the
+# leaves' depth. Fed from the gate's first buffer instead, the far
+# registers came up to 78 ps ahead of the rest at the slow corner.
 set far_distance 30.0
 proc tree_buffers {root_net} {
     set buffers {}
@@ -108,16 +119,55 @@ proc tree_buffers {root_net} {
     return $buffers
 }
 
-set far_groups {}
+proc output_net {inst} {
+    set iterm [$inst findITerm Y]
+    if {$iterm eq "NULL"} { set iterm [$inst findITerm GCLK] }
+    $iterm getNet
+}
+
+proc drives_registers {inst} {
+    foreach load [[output_net $inst] getITerms] {
+        if {[$load isInputSignal] && [string match SDF* [[[$load getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+# Each tree: its name, its buffers and the cells that may feed a far buffer.
+# Far registers are gathered in bins 20 um wide in x.
+set far_trees {}
 foreach port {clk ring_clk} {
     set buffers [tree_buffers [[$block findBTerm $port] getNet]]
+    lappend far_trees [list $port $buffers $buffers]
+}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [output_net $inst]
+    if {$net eq "NULL"} continue
+    set buffers [tree_buffers $net]
+    set feeds {}
+    foreach cell [concat [list $inst] $buffers] {
+        foreach load [[output_net $cell] getITerms] {
+            set driven [$load getInst]
+            if {[$load isInputSignal] && [string match BUF* [[$driven getMaster] getName]] && [drives_registers $driven]} {
+                lappend feeds $cell
+                break
+            }
+        }
+    }
+    if {![llength $feeds]} { set feeds [list $inst] }
+    lappend far_trees [list [$net getName] [concat [list $inst] $buffers] $feeds]
+}
+
+set far_groups {}
+foreach tree $far_trees {
+    lassign $tree name buffers feeds
     foreach buffer $buffers {
-        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        foreach iterm [[output_net $buffer] getITerms] {
             set sink [$iterm getInst]
             if {![$iterm isInputSignal] || ![string match SDF* [[$sink getMaster] getName]]} continue
             if {[distance $buffer [microns_location $sink]] <= $far_distance} continue
             lassign [microns_location $sink] x y
-            dict lappend far_groups [list $port [expr {int($x / 20.0)}]] [list $iterm $buffers]
+            dict lappend far_groups [list $name [expr {int($x / 20.0)}]] [list $iterm $feeds]
         }
     }
 }
@@ -137,8 +187,7 @@ dict for {key members} $far_groups {
         if {$nearest eq "" || [distance $buffer $place] < [distance $nearest $place]} { set nearest $buffer }
     }
     set master [expr {[llength $members] <= 16 ? "BUFx4f_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}]
-    set leaf [add_buffer $master far_clock_buffer_$index far_clock_$index \
-        [[$nearest findITerm Y] getNet] $place]
+    set leaf [add_buffer $master far_clock_buffer_$index far_clock_$index [output_net $nearest] $place]
     foreach member $members {
         set iterm [lindex $member 0]
         $iterm disconnect

@@ -82,6 +82,11 @@ clock tree buffers only registers more than 30 um from their leaf and does
 not walk the gated trees. Changing it was not tried, because it changes
 the clock tree of both revisions.
 
+Correction (runs/closure_r19.rst): the positions above were read with 4000
+database units per um, where the layout has 1000. The flop stands at
+x = 9.3 um, 65.6 um west of its leaf buffer at x = 75.0 um, and the other
+loads are within 17 um.
+
 Base sign-off
 -------------
 

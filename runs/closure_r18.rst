@@ -75,3 +75,11 @@ The reduced revision's clock-pin slew was traced in the SS parasitics
 to ``stored[12]_reg/CLK`` and 0.65 to 0.74 kohm to the other loads. The
 16.4 um branch thus has about 100 ohm per um, which points to the lower
 layers. Which layers it uses was not read from the routed database.
+
+Correction (runs/closure_r19.rst): the distances above were read with 4000
+database units per um, where the layout has 1000. The flop stands 65.6 um
+west of its leaf buffer, whose other loads are within 17 um. The routed
+DEF shows the branch on M4 to M7, about 120 um long: it runs south from
+y = 37.6 um to y = 9.1 um, west along M6 and back north, a detour of about
+57 um. That gives about 19 ohm per um, the upper layers' figure, not the
+lower layers'.

@@ -177,7 +177,10 @@ than 30 um from its leaf driver after the tree is built is moved to a
 buffer of its own beside it, fed from the nearest buffer of its tree. The
 ring reset synchroniser by the west pin is fed this way from the
 ``ring_clk`` root, about 100 ps ahead of the ring node, which the 10 ns
-period and hold repair absorb.
+period and hold repair absorb. The trees behind the clock gates follow the
+same rule. There the far buffer is fed from the nearest cell that drives
+the gated tree's leaves, so that it stands at the leaves' depth. Fed from
+the gate's first buffer, the far registers were clocked up to 78 ps early.
 
 The clock trunks get no non-default rule (``-apply_ndr none``). The hold
 misses of the first sign-off came from the extracted length of the clock
@@ -293,10 +296,17 @@ extraction:
   to SLVT, with SLVT held under 26% of cells against the specification's 28%
 * the driver of a pin over 300 ps of slew goes to SLVT, and a driver that is
   SLVT already takes the next size that drives at least twice as hard
+* on each path under 15 ps of setup slack after the swaps, every net whose
+  load sees an edge over 100 ps at SS gets a ``BUFx6f`` beside its driver,
+  which then drives the route. A driver that is a buffer of four or more
+  fingers already, a memory or a port is left alone. The new wires are not
+  extracted within the round, so their gain is read on the next extraction.
 * a load pin with less than 10 ps of hold in either mode gets delay cells,
   where its setup slack leaves twice their delay
 
-Flavour swaps keep the footprint and need no routing. Resized and new cells
+The ECO runs in two rounds. The second starts from the first one's routed
+database, extracts it again, and takes up what the first round's new wires
+and reroutes left. Flavour swaps keep the footprint and need no routing. Resized and new cells
 are legalized with every other cell locked, and the nets of every cell that
 moved are routed again. When the router finds no access point on an
 untouched pin next to a changed cell (DRT-1231), that pin's net is listed

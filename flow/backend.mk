@@ -8,7 +8,7 @@ backend: final views stage-slack
 cts: $(foreach revision,$(REVISIONS),build/$(revision)/4_cts.odb)
 global-route: $(foreach revision,$(REVISIONS),build/$(revision)/5_1_grt.odb)
 route: $(foreach revision,$(REVISIONS),build/$(revision)/5_2_route.odb)
-eco: $(foreach revision,$(REVISIONS),build/$(revision)/5_3_eco.odb)
+eco: $(foreach revision,$(REVISIONS),build/$(revision)/5_4_eco.odb)
 final: $(foreach revision,$(REVISIONS),build/$(revision)/6_final.odb build/$(revision)/6_final.gds)
 stage-slack: $(foreach revision,$(REVISIONS),build/$(revision)/stage_slack.rpt)
 
@@ -25,6 +25,30 @@ define corner_view
 	@/usr/bin/time -f "$(2) views $(1) $(3) %e s" -o build/$(2)/views_$(1)_$(3).time \
 		env REV=$(2) REV_DIR=build/$(2) CORNER=$(1) MODE=$(3) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/views.tcl \
 		> build/$(2)/views_$(1)_$(3).log 2>&1 || { tail -30 build/$(2)/views_$(1)_$(3).log; exit 1; }
+endef
+
+# $(call eco_rules,REVISION,ROUND,INPUT,OUTPUT,TAG) runs one round of the
+# routed ECO. A DRT-1231 stop lists the pin's net, and the round is started
+# again in a new session (flow/eco_apply.tcl).
+define eco_rules
+build/$(1)/$(4).sha: flow/eco.tcl flow/eco_apply.tcl flow/corners.tcl constraints/func.sdc \
+		build/$(1)/$(3).odb FORCE
+	$$(stamp)
+build/$(1)/$(4).odb: build/$(1)/$(4).sha
+	@echo "$(1): eco round $(2)"
+	@/usr/bin/time -f "$(1) eco round $(2) %e s" -o build/$(1)/$(5).time \
+		env REV=$(1) REV_DIR=build/$(1) ECO_ROUND=$(2) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/eco.tcl \
+		> build/$(1)/$(5).log 2>&1 || { tail -30 build/$(1)/$(5).log; exit 1; }
+	@rm -f build/$(1)/$(5)_unroute.txt
+	@for attempt in 1 2 3 4 5; do \
+		echo "$(1): eco round $(2) apply $$$$attempt"; \
+		env REV=$(1) REV_DIR=build/$(1) ECO_ROUND=$(2) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/eco_apply.tcl \
+			> build/$(1)/$(5)_apply.log 2>&1 && break; \
+		if [ $$$$attempt = 5 ] || ! grep -q "routed again in a new session" build/$(1)/$(5)_apply.log; then \
+			tail -30 build/$(1)/$(5)_apply.log; exit 1; \
+		fi; \
+	done
+	@cat build/$(1)/$(5).rpt
 endef
 
 define backend_rules
@@ -47,23 +71,7 @@ build/$(1)/5_2_route.odb: build/$(1)/5_2_route.sha
 	$$(call run,detail_route,$(1))
 	@cat build/$(1)/route.rpt
 
-build/$(1)/5_3_eco.sha: flow/eco.tcl flow/eco_apply.tcl flow/corners.tcl constraints/func.sdc \
-		build/$(1)/5_2_route.odb FORCE
-	$$(stamp)
-build/$(1)/5_3_eco.odb: build/$(1)/5_3_eco.sha
-	$$(call run,eco,$(1))
-	@rm -f build/$(1)/eco_unroute.txt
-	@for attempt in 1 2 3 4 5; do \
-		echo "$(1): eco_apply $$$$attempt"; \
-		env REV=$(1) REV_DIR=build/$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/eco_apply.tcl \
-			> build/$(1)/eco_apply.log 2>&1 && break; \
-		if [ $$$$attempt = 5 ] || ! grep -q "routed again in a new session" build/$(1)/eco_apply.log; then \
-			tail -30 build/$(1)/eco_apply.log; exit 1; \
-		fi; \
-	done
-	@cat build/$(1)/eco.rpt
-
-build/$(1)/6_final.sha: flow/final.tcl flow/corners.tcl constraints/func.sdc build/$(1)/5_3_eco.odb FORCE
+build/$(1)/6_final.sha: flow/final.tcl flow/corners.tcl constraints/func.sdc build/$(1)/5_4_eco.odb FORCE
 	$$(stamp)
 build/$(1)/6_final.odb: build/$(1)/6_final.sha
 	$$(call run,final,$(1))
@@ -117,3 +125,7 @@ build/$(1)/tx_scheduler_$(1)_ff.spef: build/$(1)/6_final.odb
 	cp build/$(1)/6_final_ff.spef $$@
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call backend_rules,$(revision))))
+
+# Two rounds of the ECO, the second on the first one's routed result.
+$(foreach revision,$(REVISIONS),$(eval $(call eco_rules,$(revision),1,5_2_route,5_3_eco,eco)))
+$(foreach revision,$(REVISIONS),$(eval $(call eco_rules,$(revision),2,5_3_eco,5_4_eco,eco2)))

@@ -1,6 +1,14 @@
 source flow/corners.tcl
 
-read_db $::env(REV_DIR)/5_2_route.odb
+# ROUND
+# The ECO runs twice. The second round starts from the first one's routed
+# result, so that it sees the new cells and the wires that the first round
+# routed again, and takes up what they left (flow/backend.mk).
+set round $::env(ECO_ROUND)
+set input [dict get {1 5_2_route 2 5_3_eco} $round]
+set tag [dict get {1 eco 2 eco2} $round]
+
+read_db $::env(REV_DIR)/$input.odb
 set block [ord::get_db_block]
 set output $::env(REV_DIR)
 
@@ -13,9 +21,9 @@ read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $output/eco.spef
+write_spef $output/$tag.spef
 foreach corner {ss ff} {
-    read_spef -corner $corner $output/eco.spef
+    read_spef -corner $corner $output/$tag.spef
 }
 
 proc slacks {} {
@@ -146,6 +154,58 @@ for {set round 0} {$round < 4} {incr round} {
 }
 set after [slacks]
 
+# SETUP BUFFERS
+# A path that still misses after the swaps has every cell SLVT. In run r18
+# the reduced revision's worst path (-3.8 ps at sign-off) lost most of its
+# time on one net: an AO22x2 pair gate, the largest of its kind, drove a
+# 29 fF route to the read tree, whose OR4x1 then took 118 ps on the slow
+# edge at its input (203 ps at SS in this session). One buffer there took
+# that layout to +2.9 ps, with the next path through another pair gate and
+# a read select flop that drove 15.5 fF with a 173 ps edge. In run r19 the
+# reroute after the ECO cost up to 10 ps on paths that the ECO had left
+# with a little slack. So every path under 15 ps of setup slack is read,
+# and each net on it whose load sees an edge over 100 ps at SS gets a
+# buffer beside its driver, which then drives the route in its place.
+# Bounds of 20 ps and 80 ps also put buffers behind small buffers whose
+# edge was 82 ps, which cost 20 ps there, and the reduced revision ended
+# 3 ps worse than with these (run r19). What the first round leaves, the
+# second finds on the extracted result. A
+# driver that is a buffer of four or more fingers already, a memory or a
+# port is passed over. The new wires are not extracted in this session, so the gain
+# is read at sign-off. flow/eco_apply.tcl inserts and routes them.
+set buffer_master BUFx6f_ASAP7_75t_SL
+set buffer_margin 15.0
+set buffer_slew 100.0
+set buffer_limit 60
+set buffers {}
+foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 500 -endpoint_path_count 1 \
+        -slack_max $buffer_margin] {
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] ne "input"} continue
+        set slew [get_property $pin slew_max]
+        if {$slew <= $buffer_slew} continue
+        set net [get_nets -of_objects $pin]
+        set name [get_full_name $net]
+        if {[dict exists $buffers $name]} continue
+        if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set driver_cell [get_property [get_cells -of_objects $driver] ref_name]
+        if {[regexp {^BUFx(\d+)} $driver_cell -> fingers] && $fingers >= 4} continue
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $driver]] getMaster] isBlock]} continue
+        if {[dict size $buffers] >= $buffer_limit || $slvt + 1 > $slvt_limit * $cells} break
+        dict set buffers $name [list [get_full_name [get_cells -of_objects $driver]] [format %.1f $slew] \
+            [format %.1f [expr {1e12 * [$path_end slack]}]]]
+        incr slvt
+    }
+}
+set buffer_list [open $output/${tag}_buffers.txt w]
+dict for {name entry} $buffers {
+    lassign $entry driver slew slack
+    puts $buffer_list [list $name $driver $buffer_master $slew $slack]
+}
+close $buffer_list
+
 # HOLD
 # What the clock tree and global route left after extraction, in both modes:
 # functional with scan_enable held at 0, and with it free, which gives the
@@ -170,7 +230,7 @@ foreach case {held free} {
     }
     if {$case eq "free"} { set_case_analysis 0 [get_ports scan_enable] }
 }
-set hold_list [open $output/eco_hold.txt w]
+set hold_list [open $output/${tag}_hold.txt w]
 set skipped 0
 dict for {pin need} $misses {
     set count [expr {min(8, int(ceil($need / $cell_delay)))}]
@@ -185,23 +245,28 @@ close $hold_list
 puts "hold: [dict size $misses] load pins miss by up to [tcl::mathfunc::max 0 {*}[dict values $misses]] ps, $skipped left for lack of setup room"
 
 # REPORTS
-set report [open $output/eco.rpt w]
+set report [open $output/$tag.rpt w]
 puts $report "before$before"
 puts $report "after $after"
 puts $report "hold: [dict size $misses] load pins below the $hold_margin ps margin, $skipped without setup room for delay cells"
 puts $report [format "cells swapped to SLVT %d, SLVT %d of %d cells (%.1f%%)" $swapped $slvt $cells \
     [expr {100.0 * $slvt / $cells}]]
 puts $report "slew drivers swapped to SLVT $slew_swapped, resized $slew_resized, left over 300 ps [llength $slew_left]"
+puts $report "setup buffers [dict size $buffers] ($buffer_master beside the driver)"
+dict for {name entry} $buffers {
+    lassign $entry driver slew slack
+    puts $report "  $name: driver $driver, edge $slew ps at the load, path slack $slack ps"
+}
 foreach line $slew_left {
     puts $report "  $line"
 }
 close $report
-file delete $output/eco.spef
+file delete $output/$tag.spef
 
 # SWAPS
 # Extraction drops the router's patches from the database in memory, so the
 # swaps are applied to a fresh copy by flow/eco_apply.tcl.
-set list [open $output/eco_swaps.txt w]
+set list [open $output/${tag}_swaps.txt w]
 foreach inst [$block getInsts] {
     puts $list [list [$inst getName] [[$inst getMaster] getName]]
 }

@@ -1,7 +1,13 @@
 source flow/settings/place.tcl
 source flow/corners.tcl
 
-read_db $::env(REV_DIR)/5_2_route.odb
+# ROUND, as in flow/eco.tcl
+set round $::env(ECO_ROUND)
+set input [dict get {1 5_2_route 2 5_3_eco} $round]
+set stage [dict get {1 5_3_eco 2 5_4_eco} $round]
+set tag [dict get {1 eco 2 eco2} $round]
+
+read_db $::env(REV_DIR)/$input.odb
 set block [ord::get_db_block]
 set output $::env(REV_DIR)
 source $platform/setRC.tcl
@@ -9,7 +15,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # CHOICES OF flow/eco.tcl
 set masters {}
-set list [open $output/eco_swaps.txt]
+set list [open $output/${tag}_swaps.txt]
 while {[gets $list line] >= 0} {
     lassign $line name master
     set inst [$block findInst $name]
@@ -23,9 +29,16 @@ while {[gets $list line] >= 0} {
 close $list
 
 set entries {}
-set list [open $output/eco_hold.txt]
+set list [open $output/${tag}_hold.txt]
 while {[gets $list line] >= 0} {
     lappend entries $line
+}
+close $list
+
+set setup_buffers {}
+set list [open $output/${tag}_buffers.txt]
+while {[gets $list line] >= 0} {
+    lappend setup_buffers $line
 }
 close $list
 
@@ -46,7 +59,7 @@ dict for {inst master} $masters {
 # it. Only new and resized cells are legalized, and the nets of every cell
 # that moved are routed again.
 set added {}
-if {[llength $resized] || [llength $entries]} {
+if {[llength $resized] || [llength $entries] || [llength $setup_buffers]} {
     global_route -start_incremental
     set before {}
     foreach inst [$block getInsts] {
@@ -67,10 +80,31 @@ if {[llength $resized] || [llength $entries]} {
         set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
         for {set cell 0} {$cell < $cells} {incr cell} {
             insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pins -location $location \
-                -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+                -buffer_name ${tag}_hold_$index -net_name ${tag}_hold_net_$index
             incr index
         }
     }
+
+    # A setup buffer goes beside the driver of the net that flow/eco.tcl
+    # named and takes over all of its loads, so that it drives the route.
+    set index 0
+    foreach entry $setup_buffers {
+        lassign $entry name driver master
+        set net [get_nets -quiet $name]
+        set cell [get_cells -quiet $driver]
+        if {![llength $net] || ![llength $cell]} {
+            error "the ECO names net $name driven by $driver, which the routed database does not hold"
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        if {![llength $loads]} { error "the ECO names net $name, which has no loads" }
+        lassign [$inst getLocation] x y
+        set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+        insert_buffer -buffer_cell $master -load_pins $loads -location $location \
+            -buffer_name ${tag}_setup_$index -net_name ${tag}_setup_net_$index
+        incr index
+    }
+
     foreach inst [$block getInsts] {
         if {![dict exists $before $inst]} { lappend added $inst }
     }
@@ -96,14 +130,14 @@ if {[llength $resized] || [llength $entries]} {
             if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] 1 }
         }
     }
-    if {[file exists $output/eco_unroute.txt]} {
-        set list [open $output/eco_unroute.txt]
+    if {[file exists $output/${tag}_unroute.txt]} {
+        set list [open $output/${tag}_unroute.txt]
         foreach name [split [string trim [read $list]] "\n"] {
             dict set nets $name 1
         }
         close $list
     }
-    puts "eco: [llength $resized] cells resized, [llength $added] delay cells, [dict size $nets] nets routed again"
+    puts "eco: [llength $resized] cells resized, [llength $added] cells added, [dict size $nets] nets routed again"
     foreach name [dict keys $nets] {
         set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -120,14 +154,14 @@ if {[llength $resized] || [llength $entries]} {
     # (run r15), so the pin's net is listed and the stage starts again in a
     # new session, which unroutes the listed nets with the others.
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $output/5_3_eco_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $output/${stage}_drc.rpt -verbose 1} message]
     set log [utl::teeStringEnd]
     if {$failed} {
         set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
         if {![llength $pins]} {
             error "the ECO route stopped: $message"
         }
-        set list [open $output/eco_unroute.txt a]
+        set list [open $output/${tag}_unroute.txt a]
         foreach {- pin} $pins {
             set separator [string last / $pin]
             set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
@@ -138,11 +172,11 @@ if {[llength $resized] || [llength $entries]} {
         error "no access point on [join [lmap {- pin} $pins {set pin}] {, }]: its net is listed to be routed again in a new session"
     }
     set violations 0
-    if {[file exists $output/5_3_eco_drc.rpt]} {
-        set violations [llength [regexp -all -inline -line {^violation type} [exec cat $output/5_3_eco_drc.rpt]]]
+    if {[file exists $output/${stage}_drc.rpt]} {
+        set violations [llength [regexp -all -inline -line {^violation type} [exec cat $output/${stage}_drc.rpt]]]
     }
     if {$violations} {
-        write_db $output/5_3_eco_failed.odb
+        write_db $output/${stage}_failed.odb
         error "the ECO route leaves $violations router violations"
     }
 }
@@ -154,12 +188,12 @@ dict for {inst master} $swaps {
     $inst swapMaster $master
 }
 
-set report [open $output/eco_apply.rpt w]
+set report [open $output/${tag}_apply.rpt w]
 puts $report "cells with a new flavour [dict size $swaps]"
 puts $report "cells resized [llength $resized]"
-puts $report "delay cells [llength $added] in front of [llength $entries] load pins"
+puts $report "cells added [llength $added]: delay cells in front of [llength $entries] load pins, [llength $setup_buffers] setup buffers"
 close $report
-puts "eco: [dict size $swaps] flavour swaps, [llength $resized] resized, [llength $added] delay cells"
+puts "eco: [dict size $swaps] flavour swaps, [llength $resized] resized, [llength $added] cells added"
 
-write_db $output/5_3_eco.odb
-file copy -force constraints/func.sdc $output/5_3_eco.sdc
+write_db $output/$stage.odb
+file copy -force constraints/func.sdc $output/$stage.sdc

@@ -118,6 +118,7 @@ set slew_swapped 0
 set slew_resized 0
 set resized {}
 set slew_left {}
+set slew_nets {}
 for {set round 0} {$round < 4} {incr round} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
@@ -132,6 +133,7 @@ for {set round 0} {$round < 4} {incr round} {
     }
     if {![dict size $drivers]} break
     set slew_left {}
+    set slew_nets {}
     dict for {inst name} $drivers {
         set master [[$inst getMaster] getName]
         if {[regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base vt] && $slvt + 1 <= $slvt_limit * $cells} {
@@ -143,6 +145,7 @@ for {set round 0} {$round < 4} {incr round} {
         set larger [larger_master $master]
         if {$larger eq "" || [dict exists $resized $inst]} {
             lappend slew_left "[$inst getName] ($master) at $name"
+            dict set slew_nets [get_full_name [get_nets -of_objects [get_pins $name]]] [list $inst $name]
             continue
         }
         $inst swapMaster [[ord::get_db] findMaster $larger]
@@ -199,6 +202,22 @@ foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count
         incr slvt
     }
 }
+# A slew miss whose driver is SLVT and has no larger size left (run r19:
+# an AO22x2 pair gate at 336 ps against 320 at sign-off) gets the same
+# buffer beside its driver, unless the driver is a large buffer already,
+# whose edge the route itself makes slow.
+dict for {name entry} $slew_nets {
+    lassign $entry inst pin
+    if {[dict exists $buffers $name] || [[$inst getMaster] isBlock]} continue
+    if {[regexp {^BUFx(\d+)} [[$inst getMaster] getName] -> fingers] && $fingers >= 4} continue
+    if {[dict size $buffers] >= $buffer_limit || $slvt + 1 > $slvt_limit * $cells} break
+    set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    dict set buffers $name [list [get_full_name [get_cells -of_objects $driver]] \
+        [format %.1f [get_property [get_pins $pin] slew_max]] -]
+    incr slvt
+}
+
 set buffer_list [open $output/${tag}_buffers.txt w]
 dict for {name entry} $buffers {
     lassign $entry driver slew slack
@@ -255,7 +274,8 @@ puts $report "slew drivers swapped to SLVT $slew_swapped, resized $slew_resized,
 puts $report "setup buffers [dict size $buffers] ($buffer_master beside the driver)"
 dict for {name entry} $buffers {
     lassign $entry driver slew slack
-    puts $report "  $name: driver $driver, edge $slew ps at the load, path slack $slack ps"
+    set reason [expr {$slack eq "-" ? "over the slew limit" : "path slack $slack ps"}]
+    puts $report "  $name: driver $driver, edge $slew ps at the load, $reason"
 }
 foreach line $slew_left {
     puts $report "  $line"

@@ -4,11 +4,9 @@ Integration notes
 The NIC places two copies of ``tx_scheduler``, one per 200GbE port. Both are
 the same hard macro with no strap or parameter. Each copy sits between its
 port's descriptor engine to the north and its transmit DMA to the south.
-Every figure below comes from the layouts of the release run (r18) and the
-views that ``make views`` writes from them. The base revision is signed off
-(SIGNOFF PASS). The reduced revision is not: its misses stand in
-``signoff/pending`` with their figures, and its sign-off run reads SIGNOFF
-OPEN.
+Every figure below comes from the layouts of the release run (r20) and the
+views that ``make views`` writes from them. Both revisions are signed off
+(SIGNOFF PASS, with and without ``--release``).
 
 Outline
 -------
@@ -18,7 +16,7 @@ rows (2.16 um) at the north edge, which is the strip given to the descriptor
 engine once its floorplan is approved.
 
 ==========================  ===================  ===================
-Figure (run r18)            ``base``             ``reduced``
+Figure (run r20)            ``base``             ``reduced``
 ==========================  ===================  ===================
 outline                     204.12 x 51.03 um    204.12 x 48.87 um
 area                        10,416.2 um2         9,975.3 um2
@@ -51,7 +49,7 @@ Pins
 
 Signal pins are 0.024 um wide and 0.192 um deep, drawn inward from the
 edge. North and south pins are on M5, west and east pins on M4. Positions
-are pin centres from the block's origin (r18 LEF views). Each group is in
+are pin centres from the block's origin (r20 LEF views). Each group is in
 bit order, bit 0 first.
 
 North edge (y at the edge, 51.03 um base, 48.87 um reduced):
@@ -142,27 +140,27 @@ Clock arrival
 
 The block's own clock trees are built and routed. The table gives the mean
 arrival at the registers, from the clock port, that sign-off measured on the
-r18 layouts (the release run), and the earliest and latest arrival that the Liberty models
+r20 layouts (the release run), and the earliest and latest arrival that the Liberty models
 carry (rising edge, ``min_clock_tree_path`` and ``max_clock_tree_path``).
 
 ========================  ====================  ====================
-Arrival (run r18)         ``base``              ``reduced``
+Arrival (run r20)         ``base``              ``reduced``
 ========================  ====================  ====================
-``clk`` mean, SS          285.2 ps              313.1 ps
-``clk`` mean, TT          220.0 ps              242.5 ps
-``clk`` mean, FF          185.1 ps              204.8 ps
-``clk`` model, SS         153.6 to 277.2 ps     195.2 to 331.0 ps
-``clk`` model, FF         106.2 to 200.7 ps     139.2 to 226.7 ps
-``ring_clk`` mean, SS     202.5 ps              216.0 ps
-``ring_clk`` mean, FF     133.2 ps              140.7 ps
-``ring_clk`` model, SS    44.8 to 198.8 ps      41.1 to 202.2 ps
-``ring_clk`` model, FF    27.1 to 138.3 ps      22.9 to 140.8 ps
+``clk`` mean, SS          301.2 ps              311.2 ps
+``clk`` mean, TT          231.1 ps              240.1 ps
+``clk`` mean, FF          192.7 ps              202.3 ps
+``clk`` model, SS         162.4 to 290.5 ps     185.6 to 311.2 ps
+``clk`` model, FF         114.5 to 211.7 ps     134.1 to 217.7 ps
+``ring_clk`` mean, SS     192.8 ps              217.4 ps
+``ring_clk`` mean, FF     124.1 ps              141.4 ps
+``ring_clk`` model, SS    47.7 to 188.4 ps      42.2 to 203.3 ps
+``ring_clk`` model, FF    28.2 to 128.7 ps      22.9 to 141.3 ps
 ========================  ====================  ====================
 
 The chip's tree should deliver ``clk`` to the block's port early by the
 mean arrival, so that the block's registers and the neighbours' registers
-see the edge together. The reduced revision's ``clk`` arrives 28 ps (SS)
-to 20 ps (FF) later than the base one's, so a swap of revisions needs that
+see the edge together. The reduced revision's ``clk`` arrives 10.0 ps (SS)
+to 9.0 ps (TT) later than the base one's, so a swap of revisions needs that
 much less insertion to the port.
 
 Port budgets
@@ -194,7 +192,7 @@ Timing views
 ------------
 
 The Liberty models are written by ``write_timing_model`` from the extracted
-r18 layouts, one OpenROAD session per corner and mode, from the SDC without
+r20 layouts, one OpenROAD session per corner and mode, from the SDC without
 its driving cells (the model would otherwise count the clock port's driver
 into every arc). Each model holds the setup and hold of every input against
 its clock, a clock-to-output arc for every output, and the clock pins'
@@ -202,7 +200,7 @@ arrival. The exceptions are by design: the two resets carry setup only
 (their hold is false), ``scan_enable`` has arcs in the ``shift`` model only,
 and the unused bits above have none.
 
-We timed each model in a wrapper under the port budgets from the clock
+Each model was timed in a wrapper under the port budgets from the clock
 port edge, and the extracted block in its own session under the same
 constraints, at SS and FF, port by port (``views_compare_ss.rpt`` and
 ``views_compare_ff.rpt`` under ``build/<revision>``). Model slack minus
@@ -211,18 +209,18 @@ block slack, over all timed ports:
 ===============  ==================  ==================  ==================  ==================
 Check            ``base`` SS         ``base`` FF         ``reduced`` SS      ``reduced`` FF
 ===============  ==================  ==================  ==================  ==================
-input setup      +23.0 to +45.6 ps   +13.9 to +25.8 ps   +22.3 to +46.0 ps   +13.1 to +26.6 ps
-input hold       +17.6 to +31.1 ps   +10.3 to +17.4 ps   +18.9 to +30.7 ps   +11.5 to +18.5 ps
-output setup     +29.5 to +42.6 ps   +14.7 to +24.5 ps   +29.6 to +43.1 ps   +14.7 to +24.8 ps
-output hold      +18.3 to +255.0 ps  +13.5 to +183.6 ps  +20.4 to +250.7 ps  +13.8 to +171.2 ps
+input setup      +23.5 to +43.2 ps   +14.3 to +25.9 ps   +21.0 to +45.8 ps   +12.5 to +25.9 ps
+input hold       +17.5 to +33.7 ps   +10.0 to +18.5 ps   +18.2 to +30.1 ps   +11.5 to +18.0 ps
+output setup     +29.1 to +42.7 ps   +14.2 to +24.7 ps   +29.8 to +43.4 ps   +14.8 to +24.8 ps
+output hold      +17.0 to +252.9 ps  +12.4 to +180.0 ps  +20.4 to +260.7 ps  +13.9 to +173.9 ps
 ===============  ==================  ==================  ==================  ==================
 
 The models are optimistic at every port. A top timed with them should keep
-50 ps of setup margin and 32 ps of hold margin at the block's inputs. An
+50 ps of setup margin and 35 ps of hold margin at the block's inputs. An
 output's model carries one clock-to-output arc, close to the latest path, so
-its hold reads up to 255 ps too good: the fastest path to an output
-(``ring_out_start`` and ``ring_out_valid`` at worst) is seen only by timing
-the outputs flat, with the netlist and SPEF views. The arcs of
+its hold reads up to 261 ps too good (``select_valid`` at worst in both
+revisions): the fastest path to an output is seen only by timing the
+outputs flat, with the netlist and SPEF views. The arcs of
 ``doorbell_data[10:3]``, ``return_data[10:3]`` and ``return_valid`` end at a
 VF bank's address pins at one corner or more, and the banks' Liberty is
 typical only, so those arcs are estimates.
@@ -240,7 +238,7 @@ wide with a pair every 10.8 um, tie them together inside.
 The chip's grid lands on the M9 straps, from the Pad layer through V9 or by
 continuing its own M9 straps on the same x positions and widths.
 
-The static IR drop that sign-off measured inside the block on the r18
+The static IR drop that sign-off measured inside the block on the r20
 layouts, with the register files at 2.0 mW (128x64) and 1.2 mW (64x64), is
 2.61% of 0.63 V (16.4 mV) on the worst rail in both revisions. Against the
 specification's 3% per rail, that leaves the chip 0.39% (2.5 mV) from its
@@ -265,14 +263,13 @@ orientation. Its south, west and east pins keep their layer, position and
 size, and its north pins keep their layer, order and x position and move
 down 2.16 um with the edge, onto the descriptor engine's new boundary.
 ``make signoff`` compares both the final DEFs and the LEF abstracts
-(``compare-pins``). On the r18 views both read: 159 signal pins, 34 north
+(``compare-pins``). On the r20 views both read: 159 signal pins, 34 north
 moved down 2.160 um, 68 south, 31 west and 26 east unchanged. Neither
 neighbour's pins move. What changes for the chip is the outline, the M9
-straps' north end and the ``clk`` arrival above (20 to 28 ps later).
+straps' north end and the ``clk`` arrival above (9 to 10 ps later).
 
-The reduced r18 layout misses setup by 3.8 ps at SS and the clock-pin slew
-limit at TT by 10.2 ps at four pins, both listed in ``signoff/pending``.
-The base r18 layout passes every sign-off check.
+Both r20 layouts pass every sign-off check. The reduced one has 6.3 ps of
+setup slack at SS, the base one 14.7 ps.
 
 Hand-off views
 --------------

@@ -295,7 +295,9 @@ extraction:
 * every LVT and RVT cell on a path with less than 2 ps of setup slack goes
   to SLVT, with SLVT held under 26% of cells against the specification's 28%
 * the driver of a pin over 300 ps of slew goes to SLVT, and a driver that is
-  SLVT already takes the next size that drives at least twice as hard
+  SLVT already takes the next size that drives at least twice as hard. One
+  with no such size gets a buffer beside it, as below, unless it is a large
+  buffer already.
 * on each path under 15 ps of setup slack after the swaps, every net whose
   load sees an edge over 100 ps at SS gets a ``BUFx6f`` beside its driver,
   which then drives the route. A driver that is a buffer of four or more

@@ -42,6 +42,8 @@ r18    46eff69  base      sign-off    +7.7     0         +10.3    0         0   
 r18    46eff69  reduced   sign-off    -3.8     -4.7      +5.2     0         0      2,220.0     closure_r18
 r19    5e177c1  base      sign-off    +14.7    0         +8.4     0         0      2,187.2     closure_r19
 r19    5e177c1  reduced   sign-off    +1.5     0         +10.1    0         0      2,220.6     closure_r19
+r20    9f0b0ae  base      sign-off    +14.7    0         +8.4     0         0      2,187.2     closure_r20
+r20    9f0b0ae  reduced   sign-off    +6.3     0         +10.1    0         0      2,220.9     closure_r20
 =====  =======  ========  ==========  =======  ========  =======  ========  =====  ==========  ===============
 
 Run r01's cell area is after the scan swap. Runs r04 and r06 were
@@ -52,8 +54,9 @@ ideal clocks and says little. From r08 on, routed and final slacks are
 from extracted wires, and hold is the worst of SS and FF. DRC is the
 router's own count.
 
-Run r17 was judged on the flow's own extraction only. Run r19 was a trial
-in a work tree that reused run r18's placement; its reduced revision failed
-sign-off on one slew pin only. Run r18 is release
+Run r17 was judged on the flow's own extraction only. Run r18 is release
 1.0, built by one ``make signoff`` in a fresh checkout of commit 46eff69;
-its base revision reads SIGNOFF PASS.
+its base revision reads SIGNOFF PASS. Run r19 was a trial in a work tree
+that reused run r18's placement; its reduced revision failed sign-off on
+one slew pin only. Run r20 is release 1.1, built the same way from commit
+9f0b0ae; both revisions read SIGNOFF PASS.

@@ -172,10 +172,12 @@ set after [slacks]
 # Bounds of 20 ps and 80 ps also put buffers behind small buffers whose
 # edge was 82 ps, which cost 20 ps there, and the reduced revision ended
 # 3 ps worse than with these (run r19). What the first round leaves, the
-# second finds on the extracted result. A
-# driver that is a buffer of four or more fingers already, a memory or a
-# port is passed over. The new wires are not extracted in this session, so the gain
-# is read at sign-off. flow/eco_apply.tcl inserts and routes them.
+# second finds on the extracted result. A driver that is a buffer or an
+# inverter of four or more fingers already, a memory or a port is passed
+# over. In a trial placement (run r22) a buffer beside an INVx8, whose load
+# saw a 209 ps edge, took over its route and turned that path's +12.6 ps
+# into -45.6 ps. The new wires are not extracted in this session, so the
+# gain is read at sign-off. flow/eco_apply.tcl inserts and routes them.
 set buffer_master BUFx6f_ASAP7_75t_SL
 set buffer_margin 15.0
 set buffer_slew 100.0
@@ -194,7 +196,7 @@ foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count
         set driver [get_pins -of_objects $net -filter "direction == output"]
         if {[llength $driver] != 1} continue
         set driver_cell [get_property [get_cells -of_objects $driver] ref_name]
-        if {[regexp {^BUFx(\d+)} $driver_cell -> fingers] && $fingers >= 4} continue
+        if {[regexp {^(BUF|INV)x(\d+)} $driver_cell -> kind fingers] && $fingers >= 4} continue
         if {[[[sta::sta_to_db_inst [get_cells -of_objects $driver]] getMaster] isBlock]} continue
         if {[dict size $buffers] >= $buffer_limit || $slvt + 1 > $slvt_limit * $cells} break
         dict set buffers $name [list [get_full_name [get_cells -of_objects $driver]] [format %.1f $slew] \
@@ -204,12 +206,12 @@ foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count
 }
 # A slew miss whose driver is SLVT and has no larger size left (run r19:
 # an AO22x2 pair gate at 336 ps against 320 at sign-off) gets the same
-# buffer beside its driver, unless the driver is a large buffer already,
-# whose edge the route itself makes slow.
+# buffer beside its driver, unless the driver is a large buffer or
+# inverter already, whose edge the route itself makes slow.
 dict for {name entry} $slew_nets {
     lassign $entry inst pin
     if {[dict exists $buffers $name] || [[$inst getMaster] isBlock]} continue
-    if {[regexp {^BUFx(\d+)} [[$inst getMaster] getName] -> fingers] && $fingers >= 4} continue
+    if {[regexp {^(BUF|INV)x(\d+)} [[$inst getMaster] getName] -> kind fingers] && $fingers >= 4} continue
     if {[dict size $buffers] >= $buffer_limit || $slvt + 1 > $slvt_limit * $cells} break
     set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
     if {[llength $driver] != 1} continue

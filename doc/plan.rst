@@ -253,8 +253,12 @@ the standard cells in the placed layout, because utilization is defined on
 the cells that occupy the rows. The floorplan check in CI holds the
 synthesized figure, from which the outline was sized. The reduced revision
 passes the second and misses the first (57.4% against the check's 52 to
-56%), since placement repair adds about 96 um2 of buffers in the narrower
-band. The base revision passes both.
+56%), since placement adds about 95 um2 of buffers, port buffers and tie
+cells in the narrower band. The base revision passes both. Three attempts
+to take that area out of placement missed (``runs/closure_r21.rst``). The
+best placed 56.06%, and the clock tree stage then put the saving back,
+because the band leaves 45.8 um2 above the synthesized cells and
+placement needs more than twice that.
 
 =================================  ====================  ====================
 Figure                             Base                  Reduced
@@ -297,12 +301,14 @@ extraction:
 * the driver of a pin over 300 ps of slew goes to SLVT, and a driver that is
   SLVT already takes the next size that drives at least twice as hard. One
   with no such size gets a buffer beside it, as below, unless it is a large
-  buffer already.
+  buffer or inverter already.
 * on each path under 15 ps of setup slack after the swaps, every net whose
   load sees an edge over 100 ps at SS gets a ``BUFx6f`` beside its driver,
-  which then drives the route. A driver that is a buffer of four or more
-  fingers already, a memory or a port is left alone. The new wires are not
-  extracted within the round, so their gain is read on the next extraction.
+  which then drives the route. A driver that is a buffer or an inverter of
+  four or more fingers already, a memory or a port is left alone, since the
+  buffer would add a stage without driving the route much harder. The new
+  wires are not extracted within the round, so their gain is read on the
+  next extraction.
 * a load pin with less than 10 ps of hold in either mode gets delay cells,
   where its setup slack leaves twice their delay
 

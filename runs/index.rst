@@ -44,6 +44,13 @@ r19    5e177c1  base      sign-off    +14.7    0         +8.4     0         0   
 r19    5e177c1  reduced   sign-off    +1.5     0         +10.1    0         0      2,220.6     closure_r19
 r20    9f0b0ae  base      sign-off    +14.7    0         +8.4     0         0      2,187.2     closure_r20
 r20    9f0b0ae  reduced   sign-off    +6.3     0         +10.1    0         0      2,220.9     closure_r20
+r21    scratch  base      sign-off    +19.2    0         +10.2    0         0      2,240.4     closure_r21
+r21    scratch  reduced   sign-off    +12.6    0         +10.1    0         0      2,230.9     closure_r21
+r22    scratch  base      final       +2.7     0         +10.0    0         0      n/a         closure_r21
+r22    scratch  reduced   final       -45.6    -1,206.4  +10.2    0         0      n/a         closure_r21
+r23    scratch  base      final       +14.7    0         +9.2     0         0      n/a         closure_r21
+r23    scratch  reduced   final       +6.3     0         +10.1    0         0      n/a         closure_r21
+r24    scratch  reduced   final       +7.2     0         +10.2    0         0      n/a         closure_r21
 =====  =======  ========  ==========  =======  ========  =======  ========  =====  ==========  ===============
 
 Run r01's cell area is after the scan swap. Runs r04 and r06 were
@@ -59,4 +66,11 @@ Run r17 was judged on the flow's own extraction only. Run r18 is release
 its base revision reads SIGNOFF PASS. Run r19 was a trial in a work tree
 that reused run r18's placement; its reduced revision failed sign-off on
 one slew pin only. Run r20 is release 1.1, built the same way from commit
-9f0b0ae; both revisions read SIGNOFF PASS.
+9f0b0ae; both revisions read SIGNOFF PASS. Runs r21 and r22 were trials
+of placement changes in work trees of commit 3ff80a1 that reused run
+r20's build folder up to the power grid. Run r21's ``signoff run`` failed
+only at ``record``, whose figures were run r20's. Run r22 was not signed
+off. The placement trials P1 to P6 are in their record only. Run r23 reran
+the ECO and final stages of run r20 with the ECO rule of run r22's
+record, and its reports equal run r20's. Run r24 reran those stages of
+run r22 with that rule.

@@ -43,7 +43,10 @@ it: the outline check reads the reduced revision's placed utilization as
 57.4% against its 52 to 56% (54.7% by the synthesized cells, from which
 the outline was sized; placement repair adds the rest in the narrower
 band). The row stands in `signoff/pending`, and `doc/plan.rst` says which
-figure each check holds. Every other own script passes on both revisions.
+figure each check holds. Three attempts to take the placement buffers out
+missed (`runs/closure_r21.rst`): the best reached 56.06%, and the area
+that it saved at placement came back by global route. Every other own
+script passes on both revisions.
 
 The table gives run r20's figures.
 

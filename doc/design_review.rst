@@ -1,14 +1,15 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it
-and worked only from the requirements and the plan. Each row gives a case
-that failed on the plan as written, its severity, the change now in the
-specification, and the test or run that covers it. Rows 11 to 13 come from a
-second reading of the plan and are handled the same way. Rows 14 to 16 come
-from a reading of the layout change of release 1.2 (narrower pin channels,
-placement's own write-bus buffers, area recovery and a later clock at the
-tenant records), made apart from the work on it.
+Before design work the plan was read against the requirements alone, in
+three separate readings that each looked for one kind of failure. One
+looked at ordinary operation, one at limits, errors and mode changes, and
+one at the budgets. Each row gives a case that failed on the plan as
+written, its severity, the change now in the specification, and the test or
+run that covers it. Rows 11 to 13 come from a second pass over the plan and
+are handled the same way. Rows 14 to 16 come from a reading of the layout
+change of release 1.2 (narrower pin channels, placement's own write-bus
+buffers, area recovery and a later clock at the tenant records).
 
 .. list-table::
    :header-rows: 1

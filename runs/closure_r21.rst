@@ -115,8 +115,8 @@ back. In run r21 that stage added 259 um2 in the base revision against
 176 in run r20, and 245 against 190 in the reduced one, and the base
 revision still left it at -7.7 ps against -0.1 ps. By global route the
 reduced revision holds 8.9 um2 more than in run r20, and the base 52.7
-more. The lower placed figure is therefore not less area, and we did not
-land it.
+more. The lower placed figure is therefore not less area, and it was not
+landed.
 
 Removing the synthesis buffers without the recovery (run r22) saves area
 in the reduced revision: 24.5 um2 less at global route, and the global

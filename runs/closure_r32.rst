@@ -23,8 +23,8 @@ Each 128x64 bank has 210 signal pins on M4 along its pin edge at 0.144 um
 pitch (three M4 tracks), and each 64x64 bank 208 at 0.096 um (two tracks).
 The banks block M1 to M4, so a pin escapes as an M4 stub into the channel,
 a via to M5 and a via to M6, which runs back over the bank. Only the stubs
-and the via stacks need the channel. We read the routed reduced layout of
-run r20 with a scratch script over its DEF:
+and the via stacks need the channel. The routed reduced layout of run r20
+was read with a scratch script over its DEF:
 
 * 4,130 M4 stubs leave a bank edge. 3,254 of them (79%) end within
   0.29 um, six M5 tracks, of their edge, and 381 reach 1.2 um or more,
@@ -62,11 +62,11 @@ free core at width w is 4,439.1 - 324.8 w um2 in the base revision and
 base revision's synthesized figure (1,920.8 um2 of cells) within 50 +- 2%,
 which needs w >= 1.347 um. The outline check holds the reduced revision's
 placed figure at 56% or less, which at P9's 1,980.6 um2 of placed cells
-needs w <= 1.435 um. We took 1.38 um for the trials and run r25, 1.37
-um for run r30 and the flow at the head, and 1.375 um for run r32, for
-the power grid's sake (below). 1.37 um gives 445.0 um2 of keep-outs
-(491.1 before), 48.1% synthesized in the base revision and 54.0% in the
-reduced one, and a centre column of 21.06 um (19.64 before).
+needs w <= 1.435 um. The trials and run r25 used 1.38 um, run r30 and
+the flow at the head 1.37 um, and run r32 1.375 um, for the power grid's
+sake (below). 1.37 um gives 445.0 um2 of keep-outs (491.1 before), 48.1%
+synthesized in the base revision and 54.0% in the reduced one, and a
+centre column of 21.06 um (19.64 before).
 
 Write buses and the clock tree stage
 ------------------------------------
@@ -230,9 +230,9 @@ that abuts it, so two channels went uncounted. It now takes edges within
 1e-6 um as touching and reads 49.5%.
 
 Which via arrays the grid makes depends on where the straps cross the
-bank and centre edges, so we ran the metal and via rules of M4 to M9 from
-the kit's deck (a scratch copy of those rules alone) over the power grid
-of each width, base and reduced, with no cells or signal routes:
+bank and centre edges, so the metal and via rules of M4 to M9 from the
+kit's deck (a scratch copy of those rules alone) were run over the power
+grid of each width, base and reduced, with no cells or signal routes:
 
 ==============  =====================================================
 Width           Rules broken beyond those of release 1.1's grid

@@ -5,11 +5,11 @@ Run r30 (``runs/closure_r32.rst``) placed the reduced revision at 55.8%
 with 1.37 um pin channels and passed every sign-off check but ``drc``,
 where the power grid broke ``V8.W.1`` at the centre column's west edge.
 Run r25 (1.38 um) had broken ``M5.W.3`` on queue bank 9's pin edge, and a
-screen of twelve widths broke a different rule at almost every one. We
-traced each broken array in the grid database to its cause, changed the
-grid so that no array depends on where the M9 straps cross a bank or the
-centre column, and judged the grid alone at six widths with the sign-off
-``drc`` check. Run r40 is the release run of that flow at 1.37 um.
+screen of twelve widths broke a different rule at almost every one. Each
+broken array in the grid database was traced to its cause. The grid was
+then changed so that no array depends on where the M9 straps cross a bank
+or the centre column, and the grid alone was judged at six widths with the
+sign-off ``drc`` check. Run r40 is the release run of that flow at 1.37 um.
 
 Where the arrays broke
 ----------------------
@@ -24,9 +24,9 @@ straps. pdngen cuts the mesh's straps at every bank grid, so below the top
 of the halo (35.24 um) they survived only in pieces: in the centre column,
 and in the 0.29 um gap between the halos of two facing banks.
 
-We read run r30's base grid database (``2_2_pdn.odb``) around each
-marker, and screened the grid of commit 7e7bcce (the flow of run r30) at
-the six widths of the screen below with ``signoff run --only drc`` on
+Run r30's base grid database (``2_2_pdn.odb``) was read around each
+marker, and the grid of commit 7e7bcce (the flow of run r30) was screened
+at the six widths of the screen below with ``signoff run --only drc`` on
 grid-only layouts:
 
 ==========  ====================  ==================================================

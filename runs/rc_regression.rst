@@ -2,7 +2,7 @@ Global-route wire RC against extraction (r12)
 =============================================
 
 Runs r08 to r12 lost 38 to 77 ps of setup slack between the global-route
-estimate and extraction of the routed wires. We compared the two net by
+estimate and extraction of the routed wires. The two were compared net by
 net on the r12 databases of both revisions: ``5_1_grt.odb`` estimated with
 ``estimate_parasitics -global_routing``, and ``5_2_route.odb``, routed from
 the same netlist, extracted with the platform's ``rcx_patterns.rules`` as

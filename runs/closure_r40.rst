@@ -210,14 +210,14 @@ lower. It was not worked on further.
 Stage table of run r40 (``make stage-slack``, setup and hold in ps),
 with release 1.1's in parentheses:
 
-=====  ===============================================  ==========================  ==========================
-Stage  Path                                             base                        reduced
-=====  ===============================================  ==========================  ==========================
-0      tenant records to the VF banks' read address     +66.6/+105.2 (+14.7/+64.8)  +51.0/+94.6 (+78.8/+93.3)
-1      VF read data to the queue banks' read address    +38.5/+247.6 (+42.6/+278.8) +36.1/+278.0 (+29.8/+262.5)
-2      queue read data to the tenant records            +52.5/+217.6 (+22.0/+207.2) +24.0/+205.9 (+6.3/+221.2)
-3      any register to the banks' write pins            +161.2/+11.0 (+23.6/+16.3)  +159.6/+10.2 (+103.9/+15.1)
-=====  ===============================================  ==========================  ==========================
+=====  ===============================================  ===========================  ===========================
+Stage  Path                                             base                         reduced
+=====  ===============================================  ===========================  ===========================
+0      tenant records to the VF banks' read address     +66.6/+105.2 (+14.7/+64.8)   +51.0/+94.6 (+78.8/+93.3)
+1      VF read data to the queue banks' read address    +38.5/+247.6 (+42.6/+278.8)  +36.1/+278.0 (+29.8/+262.5)
+2      queue read data to the tenant records            +52.5/+217.6 (+22.0/+207.2)  +24.0/+205.9 (+6.3/+221.2)
+3      any register to the banks' write pins            +161.2/+11.0 (+23.6/+16.3)   +159.6/+10.2 (+103.9/+15.1)
+=====  ===============================================  ===========================  ===========================
 
 The worst stage is stage 1 in the base revision (+38.5 ps against
 release 1.1's +14.7 ps on stage 0) and stage 2 in the reduced one

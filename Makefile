@@ -48,14 +48,30 @@ define run
 		|| { tail -30 build/$(2)/$(1)$(3:%=_%).log; exit 1; }
 endef
 
+# RELEASE 1.3 RTL
+# rtl/ holds the RTL frozen for releases 1.1 and 1.2. Release 1.3 changes the
+# charged length by the patch in eco/, applied to a copy. The copy is the
+# design that design.json names and that synthesis reads.
+ECO_RTL := build/eco/rtl
+ECO_PATCH := eco/charged_length.patch
+
+build/eco/rtl.sha: $(RTL) $(ECO_PATCH) FORCE
+	$(stamp)
+build/eco/rtl.list: build/eco/rtl.sha
+	@rm -rf $(ECO_RTL)
+	@mkdir -p $(ECO_RTL)
+	@cp $(RTL) $(ECO_RTL)/
+	@patch -s --no-backup-if-mismatch -d build/eco -p1 < $(ECO_PATCH)
+	@sha256sum $(ECO_RTL)/*.sv > $@
+
 # SYNTHESIS
-$(SYNTH)/synth.sha: flow/synth.tcl flow/settings/synth.tcl $(RTL) FORCE
+$(SYNTH)/synth.sha: flow/synth.tcl flow/settings/synth.tcl build/eco/rtl.list FORCE
 	$(stamp)
 
 $(SYNTH)/tx_scheduler.v: $(SYNTH)/synth.sha
 	@echo "synth"
 	@/usr/bin/time -f "synth %e s" -o $(SYNTH)/synth.time \
-		env TMPDIR=/tmp SYNTH_DIR=$(SYNTH) RTL_DIR=rtl yosys -c flow/synth.tcl \
+		env TMPDIR=/tmp SYNTH_DIR=$(SYNTH) RTL_DIR=$(ECO_RTL) yosys -c flow/synth.tcl \
 		> $(SYNTH)/synth.log 2>&1 || { tail -30 $(SYNTH)/synth.log; exit 1; }
 	@cat $(SYNTH)/summary.rpt
 
@@ -135,16 +151,17 @@ clean-flow:
 	rm -rf $(SYNTH) $(foreach revision,$(REVISIONS),build/$(revision))
 
 # VERIFICATION
-.PHONY: model bench coverage ci ci-flow ci-early
+.PHONY: model bench coverage ci ci-flow ci-early eco-rtl
+eco-rtl: build/eco/rtl.list
 SIGNOFF := signoff run -j $(THREADS)
 
 model:
 	$(PYTHON) -m pytest -q model
 
-bench:
+bench: build/eco/rtl.list
 	$(SIGNOFF) signoff/tx_scheduler.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-coverage:
+coverage: build/eco/rtl.list
 	$(SIGNOFF) signoff/tx_scheduler.toml --only coverage --out build/signoff/coverage
 
 # SIGN-OFF

@@ -99,7 +99,8 @@ pointer    4 or 3       0 (the child index searched first)
 
 Arithmetic on a deficit is exact and the result is saturated once to the
 22-bit range. A queue's charged length ``L`` is its head length, or 64 when
-the head length is 0.
+the head length is below 64 (0 to 63), since the MAC pads every shorter
+frame to 64 bytes.
 
 Operations
 ----------
@@ -248,7 +249,7 @@ ring write and a move of the same node      the write is applied in the slot it 
 two doorbells on one queue in k, k+1        in frame order
 doorbell on an active queue, flag clear     head length updated, state unchanged
 doorbell on an idle queue, flag set         no change
-zero head length                            charged and reported as 64
+head length 0 to 63                         charged and reported as 64
 return with D = 0                           no change
 ==========================================  ==================================================
 

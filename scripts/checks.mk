@@ -5,7 +5,7 @@ CHECKS_CTS ?= 4_cts
 CHECKS_SPEF ?=
 CHECKS_CHAINS ?= scan_chains.rpt
 CHECKS_SYNTH ?= build/synth
-CHECKS_RTL := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard macros/*.sv))
+CHECKS_RTL := build/eco/rtl.list $(sort $(wildcard macros/*.sv))
 CHECKS_DESIGN := design.json $(sort $(wildcard macros/*.sv))
 
 .DELETE_ON_ERROR:

@@ -175,7 +175,7 @@ signoff:
 	@status=0; \
 	$(MAKE) -j2 backend || status=1; \
 	$(MAKE) -k scan-shift reset-xcheck compare-pins compare-release check-vt-mix check-clocks \
-		CHECKS_STAGE=6_final CHECKS_CTS=6_final CHECKS_SPEF=6_final_ss.spef CHECKS_CHAINS=cts_scan_chains.rpt || status=1; \
+		CHECKS_STAGE=6_final CHECKS_CTS=6_final CHECKS_SPEF=6_final_ss.spef CHECKS_CHAINS=start_scan_chains.rpt || status=1; \
 	$(MAKE) check-outline || status=1; \
 	$(SIGNOFF) signoff/tx_scheduler.toml --out build/signoff/tx_scheduler || status=1; \
 	$(SIGNOFF) signoff/tx_scheduler_reduced.toml --out build/signoff/tx_scheduler_reduced || status=1; \
@@ -196,6 +196,7 @@ ci-early: ci-flow
 	$(SIGNOFF) signoff/tx_scheduler_reduced.toml --early build/reduced/3_place.odb --out build/signoff/early_reduced
 
 include flow/backend.mk
+include flow/eco.mk
 include scripts/checks.mk
 include flow/grid_screen.mk
 

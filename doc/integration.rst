@@ -4,9 +4,22 @@ Integration notes
 The NIC places two copies of ``tx_scheduler``, one per 200GbE port. Both are
 the same hard macro with no strap or parameter. Each copy sits between its
 port's descriptor engine to the north and its transmit DMA to the south.
-Every figure below comes from the layouts of the release run (r40) and the
-views that ``make views`` writes from them. Both revisions are signed off
-(SIGNOFF PASS, with and without ``--release``).
+
+Release 1.3 changes the function and nothing else at the block's edge. A
+head of 1 to 63 bytes is now charged 64 bytes, as the MAC pads the frame,
+so ``select_data[26:11]`` never reports a length below 64 and the deficits
+at all three levels are debited by at least 64. Release 1.2 charged such a
+head its own length (and 64 only for a length of 0), which gave a queue of
+small packets more wire time than its quantum. The transmit DMA's return
+(charged minus sent bytes) must therefore be formed from the charged
+length in the selection word, as before. Pins, outline, LEF abstract and
+clock arrivals are those of release 1.2, since release 1.3 is an ECO on
+its layout (``doc/plan.rst``, Functional ECO).
+
+Unless a figure names another run, it comes from the layouts of release
+1.2 (run r40) and the views that ``make views`` writes from them. Both
+revisions of both releases are signed off (SIGNOFF PASS, with and without
+``--release``).
 
 Outline
 -------

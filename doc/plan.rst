@@ -375,10 +375,63 @@ set from it.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 6ed95a3, the last commit that changed ``rtl/``.
+The RTL of releases 1.1 and 1.2 is ``rtl/`` as frozen at commit 6ed95a3.
 The outline above is the one that this RTL gives at 50% utilization of the
 synthesized area with the channels of release 1.1. After the freeze an RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test, and is
+made as an ECO.
+
+========  ==================================  ========================================
+Release   RTL                                 Reason
+========  ==================================  ========================================
+1.1, 1.2  ``rtl/`` at commit 6ed95a3          first freeze
+1.3       ``rtl/`` with                       a change of the specification: the MAC
+          ``eco/charged_length.patch``,       pads every frame shorter than 64 bytes,
+          frozen at commit 3e0f5e7           so a head of 1 to 63 bytes is charged 64
+========  ==================================  ========================================
+
+``rtl/`` keeps the frozen RTL of release 1.2, so that release 1.2 can be
+rebuilt. The patch changes the charged length where the doorbell writes it
+(``commit_unit``) and renames its constant to ``MINIMUM_FRAME_LENGTH``.
+``make eco-rtl`` applies it to a copy in ``build/eco/rtl``, which is the
+design that ``design.json`` names and that synthesis reads.
+
+Functional ECO
+~~~~~~~~~~~~~~
+
+Release 1.3 is release 1.2's routed layout with the logic that the patch
+changes copied in. No stage of release 1.2 before its final layout is run
+again, so its placement, clock trees and pins stay as they are.
+
+* Start. ``make start`` rebuilds release 1.2 from its commit (a44a81e) by
+  its own flow in ``build/release_1.2``. Its final layout of each revision
+  is the start database.
+* Changed logic. ``flow/eco_diff.tcl`` flattens both RTLs and proves each
+  register, port and macro pin of the patched RTL equal to the same point
+  of the old one, each from the points before it. The points left
+  unproven are the registers whose next state changed.
+* Cones. ``flow/eco_cone.py`` takes each changed register's fan-in cone
+  from the netlist that the frozen synthesis script makes from the patched
+  RTL, which is ``files.synth`` of release 1.3. A cone ends at registers,
+  clock gates, macros and ports, and its buffers are passed through.
+* Patch. ``flow/eco_patch.tcl`` (``make eco-patch``, database
+  ``5_5_patch.odb``) finds each register on the cone's edge by name,
+  copies the cone's gates, connects the changed registers' D pins to the
+  copy, and removes every start gate that then drives nothing. It fails
+  when a register, pin or master cannot be found. New cells start at the
+  mean of the pins on their nets and are legalized with every start cell
+  locked. The nets of new cells, the nets at the cone's edge and the nets
+  that lost a load are routed again incrementally.
+* Then the two rounds of timing ECO above (``5_6_eco``, ``5_7_eco``), fill,
+  extraction and the views.
+
+The block has no spare cells, so the ECO is an all-layer one: new cells
+take free sites in the rows, and the router may use every signal layer.
+At about 50% utilization of the free area there is room beside every
+changed register. ``[frozen]`` in each sign-off configuration holds ports,
+pins, pin order, outline, placement and clock tree to the start database.
+The gates that the patch removes are listed under its ``except``, since
+they are start cells that no longer exist.
 
 Verification
 ------------

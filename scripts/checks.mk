@@ -105,11 +105,9 @@ $(CHECKS_SYNTH)/checks/vt_mix.sha: scripts/check_vt_mix.py scripts/scan_shift.py
 $(CHECKS_SYNTH)/checks/vt_mix.rpt: $(CHECKS_SYNTH)/checks/vt_mix.sha
 	$(call checks_run,$(PYTHON) scripts/check_vt_mix.py $(CHECKS_SYNTH)/tx_scheduler.v)
 
-# RELEASE 1.1 PINS
-# Each revision's LEF abstract must keep release 1.1's outline and pins.
-# Release 1.1 is rebuilt from its commit as far as its power grid, where
-# pins and outline are final, and its abstracts are written there by this
-# commit's abstract writer.
+# RELEASE 1.1 GRID
+# Release 1.1 is rebuilt from its commit as far as its power grid, which the
+# grid screen (flow/grid_screen.mk) compares with this commit's.
 RELEASE_BASELINE := 9f0b0ae
 RELEASE_DIR := build/release_1.1
 
@@ -122,16 +120,22 @@ $(RELEASE_DIR)/pdn.done: $(RELEASE_DIR)/Makefile
 	@$(MAKE) -C $(RELEASE_DIR) -j2 THREADS=$(THREADS) pdn > $(RELEASE_DIR)/make.log 2>&1 \
 		|| { tail -30 $(RELEASE_DIR)/make.log; exit 1; }
 	@touch $@
-$(RELEASE_DIR)/tx_scheduler_%.lef: flow/release_lef.tcl flow/views_lef.tcl $(RELEASE_DIR)/pdn.done
-	env REV=$* REV_DIR=$(RELEASE_DIR)/build/$* OUT_DIR=$(RELEASE_DIR) openroad -no_init -exit flow/release_lef.tcl \
-		> $(RELEASE_DIR)/lef_$*.log 2>&1 || { tail -30 $(RELEASE_DIR)/lef_$*.log; exit 1; }
+
+# RELEASE 1.2 PINS
+# Each revision's LEF abstract must keep release 1.2's outline and pins.
+# Release 1.2 is the start of the ECO (flow/eco.mk), and its abstracts are
+# written from its power grid database, where pins and outline are final,
+# by this commit's abstract writer.
+$(START_DIR)/tx_scheduler_%.lef: flow/release_lef.tcl flow/views_lef.tcl $(START_DIR)/final.done
+	env REV=$* REV_DIR=$(START_DIR)/build/$* OUT_DIR=$(START_DIR) openroad -no_init -exit flow/release_lef.tcl \
+		> $(START_DIR)/lef_$*.log 2>&1 || { tail -30 $(START_DIR)/lef_$*.log; exit 1; }
 
 define release_rules
-build/$(1)/checks/compare_release.sha: scripts/compare_pins.py $(RELEASE_DIR)/tx_scheduler_$(1).lef \
+build/$(1)/checks/compare_release.sha: scripts/compare_pins.py $(START_DIR)/tx_scheduler_$(1).lef \
 		build/$(1)/tx_scheduler_$(1).lef FORCE
 	$$(checks_stamp)
 build/$(1)/checks/compare_release.rpt: build/$(1)/checks/compare_release.sha
-	$$(call checks_run,$(PYTHON) scripts/compare_pins.py --same-outline $(RELEASE_DIR)/tx_scheduler_$(1).lef \
+	$$(call checks_run,$(PYTHON) scripts/compare_pins.py --same-outline $(START_DIR)/tx_scheduler_$(1).lef \
 		build/$(1)/tx_scheduler_$(1).lef)
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call release_rules,$(revision))))

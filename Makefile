@@ -119,13 +119,13 @@ build/$(1)/modes_shift.rpt: build/$(1)/modes_shift.sha
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call revision_rules,$(revision))))
 
-# Placement pictures with registers coloured by unit; doc/images holds a
-# copy of each, made by this rule.
+# Pictures of the final layouts with registers coloured by unit and the
+# ECO's cells in black; doc/images holds a copy of each, made by this rule.
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 .PHONY: unit-images
-unit-images: $(foreach revision,$(REVISIONS),build/$(revision)/3_place_units.png)
-build/%/3_place_units.png: flow/unit_image.py build/checks/%/3_place.def
-	$(PYTHON_KLAYOUT) flow/unit_image.py build/checks/$*/3_place.def $@
+unit-images: $(foreach revision,$(REVISIONS),build/$(revision)/6_final_units.png)
+build/%/6_final_units.png: flow/unit_image.py build/%/6_final.odb
+	$(PYTHON_KLAYOUT) flow/unit_image.py build/$*/6_final.def $@
 
 # CHECKS
 check-floorplan: place
@@ -167,7 +167,8 @@ coverage: build/eco/rtl.list
 # SIGN-OFF
 # Both revisions to GDS and views, the own checks on the final layouts, then
 # the command on each configuration. The outline check reads the placed
-# layout, since utilization is defined on the placed cells. Every part runs
+# layout, since utilization is defined on the placed cells, and release
+# 1.3 keeps the placement of its start, release 1.2. Every part runs
 # even when an earlier one fails, and the target fails if any did. An OPEN
 # verdict exits 0.
 .PHONY: signoff
@@ -176,7 +177,7 @@ signoff:
 	$(MAKE) -j2 backend || status=1; \
 	$(MAKE) -k scan-shift reset-xcheck compare-pins compare-release check-vt-mix check-clocks \
 		CHECKS_STAGE=6_final CHECKS_CTS=6_final CHECKS_SPEF=6_final_ss.spef CHECKS_CHAINS=start_scan_chains.rpt || status=1; \
-	$(MAKE) check-outline || status=1; \
+	$(MAKE) check-outline CHECKS_STAGE=start_3_place || status=1; \
 	$(SIGNOFF) signoff/tx_scheduler.toml --out build/signoff/tx_scheduler || status=1; \
 	$(SIGNOFF) signoff/tx_scheduler_reduced.toml --out build/signoff/tx_scheduler_reduced || status=1; \
 	exit $$status

@@ -20,7 +20,8 @@ $(START_DIR)/final.done: $(START_DIR)/Makefile
 	@$(MAKE) -C $(START_DIR) -j2 THREADS=$(THREADS) final > $(START_DIR)/make.log 2>&1 \
 		|| { tail -30 $(START_DIR)/make.log; exit 1; }
 	@touch $@
-$(START_DIR)/build/%/6_final.odb $(START_DIR)/build/%/cts_scan_chains.rpt: $(START_DIR)/final.done ;
+$(START_DIR)/build/%/6_final.odb $(START_DIR)/build/%/3_place.odb $(START_DIR)/build/%/cts_scan_chains.rpt: \
+	$(START_DIR)/final.done ;
 
 # CHANGED LOGIC
 # The registers whose next state differs between release 1.2's RTL and the
@@ -42,7 +43,7 @@ build/eco/cone.txt build/eco/cone.rpt &: build/eco/cone.sha
 
 # PATCH
 # The scan chains are those of the start layout, since the patch adds no
-# register.
+# register, and so is the placement that the outline check reads.
 define patch_rules
 build/$(1)/5_5_patch.sha: flow/eco_patch.tcl flow/eco_route.tcl flow/corners.tcl flow/settings/place.tcl \
 		constraints/func.sdc build/eco/cone.txt $(START_DIR)/build/$(1)/6_final.odb FORCE
@@ -52,6 +53,8 @@ build/$(1)/5_5_patch.odb: build/$(1)/5_5_patch.sha
 	@cat build/$(1)/patch.rpt
 
 build/$(1)/start_scan_chains.rpt: $(START_DIR)/build/$(1)/cts_scan_chains.rpt
+	cp $$< $$@
+build/$(1)/start_3_place.odb: $(START_DIR)/build/$(1)/3_place.odb
 	cp $$< $$@
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call patch_rules,$(revision))))

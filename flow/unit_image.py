@@ -14,6 +14,7 @@ from check_outline import KIT_LEF, read_masters  # noqa: E402
 # Synthesis flattens the logic, so only registers and the flow's own cells
 # keep a unit's name. The first pattern that matches gives the colour.
 UNITS = [
+    ("release 1.3 ECO", r"(eco_cell_|patch_eco)", 0x000000),
     ("clock tree", r"(clkbuf|clkload|bank_clock_driver|far_clock_buffer|clk_root|ring_clk_root)", 0xE41A1C),
     ("scan_enable tree", r"scan_enable_", 0xF781BF),
     ("tenant records", r"u_tenant_state\.", 0x4DAF4A),
@@ -81,8 +82,11 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         index = next((number for number, (_, regex, _) in enumerate(UNITS) if re.match(regex, name)), len(UNITS))
-        top.shapes(layers[index]).insert(
-            db.Box(int(x), int(y), int(x) + int(width), int(y) + int(height)))
+        box = db.Box(int(x), int(y), int(x) + int(width), int(y) + int(height))
+        # An ECO cell is drawn 1 um larger on each side, or it would be lost among its neighbours.
+        if index == 0:
+            box = box.enlarged(micron, micron)
+        top.shapes(layers[index]).insert(box)
         drawn += 1
     if not drawn:
         raise SystemExit(f"unit_image: no placed cell read from {arguments.def_file}")

@@ -148,7 +148,7 @@ early: place
 	signoff run signoff/tx_scheduler_reduced.toml --early build/reduced/3_place.odb
 
 clean-flow:
-	rm -rf $(SYNTH) $(foreach revision,$(REVISIONS),build/$(revision))
+	rm -rf $(SYNTH) build/eco $(START_DIR) $(foreach revision,$(REVISIONS),build/$(revision))
 
 # VERIFICATION
 .PHONY: model bench coverage ci ci-flow ci-early eco-rtl

@@ -13,13 +13,14 @@ head its own length (and 64 only for a length of 0), which gave a queue of
 small packets more wire time than its quantum. The transmit DMA's return
 (charged minus sent bytes) must therefore be formed from the charged
 length in the selection word, as before. Pins, outline, LEF abstract and
-clock arrivals are those of release 1.2, since release 1.3 is an ECO on
-its layout (``doc/plan.rst``, Functional ECO).
+clock trees are those of release 1.2, since release 1.3 is an ECO on its
+layout (``doc/plan.rst``, Functional ECO). The mean ``clk`` arrival at SS
+that sign-off measured differs from release 1.2's by 0.3 ps or less.
 
-Unless a figure names another run, it comes from the layouts of release
-1.2 (run r40) and the views that ``make views`` writes from them. Both
-revisions of both releases are signed off (SIGNOFF PASS, with and without
-``--release``).
+The figures below come from release 1.2's layouts (run r40) and their
+views, unless they name run r43, the release run of release 1.3. ``make
+views`` writes release 1.3's views. Both revisions of both releases are
+signed off (SIGNOFF PASS, with and without ``--release``).
 
 Outline
 -------
@@ -154,7 +155,7 @@ Clock arrival
 
 The block's own clock trees are built and routed. The table gives the mean
 arrival at the registers, from the clock port, that sign-off measured on the
-r40 layouts (the release run), and the earliest and latest arrival that the Liberty models
+r40 layouts (release 1.2), and the earliest and latest arrival that the Liberty models
 carry (rising edge, ``min_clock_tree_path`` and ``max_clock_tree_path``).
 
 ========================  ====================  ====================
@@ -289,7 +290,8 @@ neighbour's pins move. What changes for the chip is the outline, the M9
 straps' north end and the ``clk`` arrival above (6 to 10 ps later).
 
 Both r40 layouts pass every sign-off check. The reduced one has 16.5 ps of
-setup slack at SS, the base one 31.4 ps.
+setup slack at SS, the base one 31.4 ps. The r43 layouts of release 1.3
+pass it too, with 16.4 ps in the reduced one and 29.1 ps in the base one.
 
 Hand-off views
 --------------

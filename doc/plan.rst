@@ -355,7 +355,9 @@ extraction:
   wires are not extracted within the round, so their gain is read on the
   next extraction.
 * a load pin with less than 10 ps of hold in either mode gets delay cells,
-  where its setup slack leaves twice their delay. They stand at the pin,
+  where its setup slack leaves twice their delay. After the functional
+  patch the margin is 12 ps, since sign-off read up to 2.5 ps less hold
+  than the flow's extraction (runs/closure_r43.rst). They stand at the pin,
   and on a bank pin they are ``BUFx2``, since the last of them drives the
   route from outside the bank and its channel.
 
@@ -387,14 +389,16 @@ Release   RTL                                 Reason
 1.1, 1.2  ``rtl/`` at commit 6ed95a3          first freeze
 1.3       ``rtl/`` with                       a change of the specification: the MAC
           ``eco/charged_length.patch``,       pads every frame shorter than 64 bytes,
-          frozen at commit 3e0f5e7           so a head of 1 to 63 bytes is charged 64
+          frozen at commit 3e0f5e7            so a head of 1 to 63 bytes is charged 64
 ========  ==================================  ========================================
 
 ``rtl/`` keeps the frozen RTL of release 1.2, so that release 1.2 can be
 rebuilt. The patch changes the charged length where the doorbell writes it
 (``commit_unit``) and renames its constant to ``MINIMUM_FRAME_LENGTH``.
 ``make eco-rtl`` applies it to a copy in ``build/eco/rtl``, which is the
-design that ``design.json`` names and that synthesis reads.
+design that ``design.json`` names and that synthesis reads. The bench and
+both models (``tb/``, ``model/``) follow release 1.3's rule, and release
+1.2's are kept at its commit.
 
 Functional ECO
 ~~~~~~~~~~~~~~
@@ -438,10 +442,20 @@ Verification
 
 The testbench in ``tb/`` is written from :doc:`interface` alone and holds
 its own reference model. It predicts every selection word and the cycle in
-which ``select_valid`` rises, and runs 11 cases: sustained workload,
+which ``select_valid`` rises, and runs 12 cases: sustained workload,
 latency, neighbouring slots, shares, resets, ring, back-pressure, the review
-hazards and three random seeds. The Python model in ``model/`` follows the
-same frame order and has its own unit tests.
+hazards, the charged length and three random seeds. The Python model in
+``model/`` follows the same frame order and has its own unit tests.
+
+The charged-length case splits two queues at the queue, VF or tenant level
+and gives one of them a quantum of five charged lengths. The sink takes
+one word at a time, so each word taken lets exactly one selection happen,
+and returns of +1 and -1 land at known points. For heads of 0, 1, 63, 64,
+65 and 65,535 bytes, the count of selections per round before and after
+each return shows the deficit at that level exactly, and every word is
+checked against a hand-written order and its charged length. From a
+deficit of exactly 64, heads of 63, 64 and 65 bytes all exhaust the queue
+on their first selection, and from 65 only the 65-byte head does.
 
 Mutation testing by ``signoff`` (seed 0) catches 47 of the 50 drawn
 mutants: 28 of 30 over all modules and 19 of 20 in control logic.

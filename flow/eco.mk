@@ -2,8 +2,8 @@
 # Release 1.3 is release 1.2's final layout with the cones that the RTL patch
 # changes copied in. Release 1.2 is rebuilt from its commit by its own flow,
 # and its final layout of each revision is the start of the patch. The rules
-# use REVISIONS, stamp, OPENROAD, PYTHON, SYNTH, ECO_RTL and route_again from
-# the Makefile and flow/backend.mk.
+# use REVISIONS, stamp, PYTHON, SYNTH, ECO_RTL and route_again from the
+# Makefile and flow/backend.mk, and scripts/checks.mk uses START_DIR.
 START_COMMIT := a44a81e
 START_DIR := build/release_1.2
 

@@ -64,8 +64,11 @@ def read_netlist(path):
 
 
 def changed_registers(path):
+    text = pathlib.Path(path).read_text()
+    if not re.search(r"Found \d+ \$equiv cells", text):
+        raise SystemExit(f"eco_cone: {path} holds no equivalence status")
     names = []
-    for line in pathlib.Path(path).read_text().splitlines():
+    for line in text.splitlines():
         if "Unproven" not in line:
             continue
         match = UNPROVEN.match(line)
@@ -73,8 +76,6 @@ def changed_registers(path):
             raise SystemExit(f"eco_cone: unparsed line in {path}: {line.strip()}")
         name, bit = match.groups()
         names.append(f"{name}[{bit}]_reg" if bit is not None else f"{name}_reg")
-    if not re.search(r"Found a total of \d+ unproven", pathlib.Path(path).read_text()) and not names:
-        raise SystemExit(f"eco_cone: {path} holds no equivalence status")
     return names
 
 

@@ -63,6 +63,12 @@ r32    6178992  base      global rt.  +1.1     0         +15.0    0         n/a 
 r32    6178992  reduced   global rt.  n/a      n/a       n/a      1         n/a    n/a         closure_r32
 r40    a44a81e  base      sign-off    +31.4    0         +10.2    0         0      2,152.1     closure_r40
 r40    a44a81e  reduced   sign-off    +16.5    0         +8.2     0         0      2,184.7     closure_r40
+r41    scratch  base      sign-off    +29.1    0         +10.2    n/a       0      2,152.3     closure_r43
+r41    scratch  reduced   sign-off    +16.4    0         +8.0     n/a       0      2,184.9     closure_r43
+r42    scratch  base      sign-off    +29.1    0         +12.1    n/a       0      2,152.8     closure_r43
+r42    scratch  reduced   sign-off    +16.4    0         +12.2    n/a       0      2,185.5     closure_r43
+r43    0bbd632  base      sign-off    +29.1    0         +12.1    n/a       0      2,152.8     closure_r43
+r43    0bbd632  reduced   sign-off    +16.4    0         +12.2    n/a       0      2,185.5     closure_r43
 =====  =======  ========  ==========  =======  ========  =======  ========  =====  ==========  ===============
 
 Run r01's cell area is after the scan swap. Runs r04 and r06 were
@@ -98,3 +104,9 @@ not rows. Run r40 is release 1.2, built by one ``make signoff`` in a fresh
 checkout of commit a44a81e; both revisions read SIGNOFF PASS, also with
 ``--release``. The grid screen that preceded it (``make grid-screen``)
 judges grid-only layouts and has no row.
+
+Runs r41 to r43 are release 1.3, a functional ECO on release 1.2's final
+layouts, and have no global route of their own, so their overflow is n/a.
+Runs r41 and r42 were trials on the uncommitted flow in a scratch build
+folder, and run r41 failed sign-off on ``frozen`` alone. Run r43 is built by
+one ``make signoff`` in a fresh checkout of commit 0bbd632.

@@ -1181,7 +1181,7 @@
     wait_frames(6);
   endtask
 
-  // Queues a and b part at the level under test, and every other node on
+  // Queues a and b split at the level under test, and every other node on
   // their paths is the only active child of its parent, so only that level
   // orders them. The order lists the selections after a's doorbell: A for a
   // and B for b, with "+" or "-" where a return of +1 or -1 on a is applied

@@ -435,7 +435,8 @@ At about 50% utilization of the free area there is room beside every
 changed register. ``[frozen]`` in each sign-off configuration holds ports,
 pins, pin order, outline, placement and clock tree to the start database.
 The gates that the patch removes are listed under its ``except``, since
-they are start cells that no longer exist.
+they are start cells that no longer exist. The ECO's own targets, as
+``[[goal]]`` entries, allow no start cell to move or change its master.
 
 Verification
 ------------

@@ -10,6 +10,17 @@ synth = "build/synth/tx_scheduler.v"
 odb = "$layout.odb"
 gds = "$layout.gds"
 
+# ECO TARGETS
+# The patch and the timing rounds only add cells and remove dead ones, so no
+# start cell may move or change its master.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 # Release 1.3 is a functional ECO on release 1.2's final layout (flow/eco.mk).
 [frozen]
 start = "build/release_1.2/build/base/6_final.odb"

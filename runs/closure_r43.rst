@@ -131,7 +131,10 @@ rest. Every own script passed, and its own
 ``signoff run`` read SIGNOFF PASS on both configurations, since
 ``record`` allows 2% of the period on a slack and run r40's figures were
 within that. ``signoff run --record`` then renewed ``runs/signoff.csv``,
-and ``signoff run --release`` read SIGNOFF PASS on both.
+and ``signoff run --release`` read SIGNOFF PASS on both. The ECO's own
+targets (no start cell moved or resized) were added to the configurations
+after the run, and ``signoff run`` and ``signoff run --release`` with
+them read SIGNOFF PASS again on the r43 layouts of both revisions.
 
 Sign-off figures of run r43, with run r40 (release 1.2) in parentheses:
 

@@ -48,30 +48,14 @@ define run
 		|| { tail -30 build/$(2)/$(1)$(3:%=_%).log; exit 1; }
 endef
 
-# RELEASE 1.3 RTL
-# rtl/ holds the RTL frozen for releases 1.1 and 1.2. Release 1.3 changes the
-# charged length by the patch in eco/, applied to a copy. The copy is the
-# design that design.json names and that synthesis reads.
-ECO_RTL := build/eco/rtl
-ECO_PATCH := eco/charged_length.patch
-
-build/eco/rtl.sha: $(RTL) $(ECO_PATCH) FORCE
-	$(stamp)
-build/eco/rtl.list: build/eco/rtl.sha
-	@rm -rf $(ECO_RTL)
-	@mkdir -p $(ECO_RTL)
-	@cp $(RTL) $(ECO_RTL)/
-	@patch -s --no-backup-if-mismatch -d build/eco -p1 < $(ECO_PATCH)
-	@sha256sum $(ECO_RTL)/*.sv > $@
-
 # SYNTHESIS
-$(SYNTH)/synth.sha: flow/synth.tcl flow/settings/synth.tcl build/eco/rtl.list FORCE
+$(SYNTH)/synth.sha: flow/synth.tcl flow/settings/synth.tcl $(RTL) FORCE
 	$(stamp)
 
 $(SYNTH)/tx_scheduler.v: $(SYNTH)/synth.sha
 	@echo "synth"
 	@/usr/bin/time -f "synth %e s" -o $(SYNTH)/synth.time \
-		env TMPDIR=/tmp SYNTH_DIR=$(SYNTH) RTL_DIR=$(ECO_RTL) yosys -c flow/synth.tcl \
+		env TMPDIR=/tmp SYNTH_DIR=$(SYNTH) RTL_DIR=rtl yosys -c flow/synth.tcl \
 		> $(SYNTH)/synth.log 2>&1 || { tail -30 $(SYNTH)/synth.log; exit 1; }
 	@cat $(SYNTH)/summary.rpt
 
@@ -119,13 +103,13 @@ build/$(1)/modes_shift.rpt: build/$(1)/modes_shift.sha
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call revision_rules,$(revision))))
 
-# Pictures of the final layouts with registers coloured by unit and the
-# ECO's cells in black; doc/images holds a copy of each, made by this rule.
+# Placement pictures with registers coloured by unit; doc/images holds a
+# copy of each, made by this rule.
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 .PHONY: unit-images
-unit-images: $(foreach revision,$(REVISIONS),build/$(revision)/6_final_units.png)
-build/%/6_final_units.png: flow/unit_image.py build/%/6_final.odb
-	$(PYTHON_KLAYOUT) flow/unit_image.py build/$*/6_final.def $@
+unit-images: $(foreach revision,$(REVISIONS),build/$(revision)/3_place_units.png)
+build/%/3_place_units.png: flow/unit_image.py build/checks/%/3_place.def
+	$(PYTHON_KLAYOUT) flow/unit_image.py build/checks/$*/3_place.def $@
 
 # CHECKS
 check-floorplan: place
@@ -148,43 +132,52 @@ early: place
 	signoff run signoff/tx_scheduler_reduced.toml --early build/reduced/3_place.odb
 
 clean-flow:
-	rm -rf $(SYNTH) build/eco $(START_DIR) $(foreach revision,$(REVISIONS),build/$(revision))
+	rm -rf $(SYNTH) $(foreach revision,$(REVISIONS),build/$(revision))
 
 # VERIFICATION
-.PHONY: model bench coverage ci ci-flow ci-early eco-rtl
-eco-rtl: build/eco/rtl.list
+.PHONY: model bench coverage ci ci-bench ci-flow ci-early
 SIGNOFF := signoff run -j $(THREADS)
 
 model:
 	$(PYTHON) -m pytest -q model
 
-bench: build/eco/rtl.list
+bench:
 	$(SIGNOFF) signoff/tx_scheduler.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-coverage: build/eco/rtl.list
+coverage:
 	$(SIGNOFF) signoff/tx_scheduler.toml --only coverage --out build/signoff/coverage
 
 # SIGN-OFF
-# Both revisions to GDS and views, the own checks on the final layouts, then
-# the command on each configuration. The outline check reads the placed
-# layout, since utilization is defined on the placed cells, and release
-# 1.3 keeps the placement of its start, release 1.2. Every part runs
-# even when an earlier one fails, and the target fails if any did. An OPEN
-# verdict exits 0.
+# Release 1.2 of both revisions to GDS and views, release 1.3 by the ECO on
+# those final layouts, the own checks on release 1.3, then the command on
+# the four configurations. The outline check reads the placed layout, since
+# utilization is defined on the placed cells, and release 1.3 keeps its
+# start's placement. Every part runs even when an earlier one fails, and the
+# target fails if any did. An OPEN verdict exits 0.
+SIGNOFF_CONFIGURATIONS := tx_scheduler tx_scheduler_reduced tx_scheduler_eco tx_scheduler_reduced_eco
+RELEASE_CHECKS := CHECKS_VARIANT=_eco CHECKS_DESIGN_FILE=build/eco/design.json CHECKS_SYNTH=build/eco/synth
+
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) -j2 backend || status=1; \
-	$(MAKE) -k scan-shift reset-xcheck compare-pins compare-release check-vt-mix check-clocks \
+	$(MAKE) -j2 backend eco-backend || status=1; \
+	$(MAKE) -k scan-shift reset-xcheck compare-pins compare-release check-vt-mix check-clocks $(RELEASE_CHECKS) \
 		CHECKS_STAGE=6_final CHECKS_CTS=6_final CHECKS_SPEF=6_final_ss.spef CHECKS_CHAINS=start_scan_chains.rpt || status=1; \
-	$(MAKE) check-outline CHECKS_STAGE=start_3_place || status=1; \
-	$(SIGNOFF) signoff/tx_scheduler.toml --out build/signoff/tx_scheduler || status=1; \
-	$(SIGNOFF) signoff/tx_scheduler_reduced.toml --out build/signoff/tx_scheduler_reduced || status=1; \
+	$(MAKE) check-outline $(RELEASE_CHECKS) CHECKS_STAGE=start_3_place || status=1; \
+	for configuration in $(SIGNOFF_CONFIGURATIONS); do \
+		$(SIGNOFF) signoff/$$configuration.toml --out build/signoff/$$configuration || status=1; \
+	done; \
 	exit $$status
 
 # CI
-# Both revisions are placed and judged early on their placed databases.
-ci: model bench ci-flow test-check-floorplan test-checks ci-early
+# The function of release 1.2 on the bench, and of release 1.3 on the bench
+# with coverage and mutants. Both revisions of release 1.2 are placed and
+# judged early on their placed databases.
+ci: model eco-model ci-bench eco-bench ci-flow test-check-floorplan test-checks ci-early
+
+ci-bench:
+	$(SIGNOFF) signoff/tx_scheduler.toml --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) signoff/tx_scheduler_reduced.toml --only lock,design,bench --out build/signoff/bench_reduced
 
 ci-flow: $(foreach revision,$(REVISIONS),build/$(revision)/3_place.odb \
 		build/$(revision)/modes_func.rpt build/$(revision)/modes_shift.rpt)

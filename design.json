@@ -1,24 +1,24 @@
 {
   "top": "tx_scheduler",
   "files": [
-    "build/eco/rtl/tx_scheduler_pkg.sv",
-    "build/eco/rtl/synchronizer.sv",
-    "build/eco/rtl/reset_synchronizer.sv",
-    "build/eco/rtl/clock_gate.sv",
-    "build/eco/rtl/sram_2p_128x64.sv",
-    "build/eco/rtl/sram_2p_64x64.sv",
-    "build/eco/rtl/read_pair.sv",
-    "build/eco/rtl/slot_sequencer.sv",
-    "build/eco/rtl/tenant_state.sv",
-    "build/eco/rtl/tenant_picker.sv",
-    "build/eco/rtl/queue_picker.sv",
-    "build/eco/rtl/vf_bank_group.sv",
-    "build/eco/rtl/queue_bank_group.sv",
-    "build/eco/rtl/commit_unit.sv",
-    "build/eco/rtl/select_output.sv",
-    "build/eco/rtl/ring_node.sv",
-    "build/eco/rtl/ring_bridge.sv",
-    "build/eco/rtl/tx_scheduler.sv"
+    "rtl/tx_scheduler_pkg.sv",
+    "rtl/synchronizer.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_2p_128x64.sv",
+    "rtl/sram_2p_64x64.sv",
+    "rtl/read_pair.sv",
+    "rtl/slot_sequencer.sv",
+    "rtl/tenant_state.sv",
+    "rtl/tenant_picker.sv",
+    "rtl/queue_picker.sv",
+    "rtl/vf_bank_group.sv",
+    "rtl/queue_bank_group.sv",
+    "rtl/commit_unit.sv",
+    "rtl/select_output.sv",
+    "rtl/ring_node.sv",
+    "rtl/ring_bridge.sv",
+    "rtl/tx_scheduler.sv"
   ],
   "inc": [],
   "clocks": [
@@ -65,7 +65,6 @@
       "+test=ring",
       "+test=backpressure",
       "+test=hazards",
-      "+test=charge",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -4,11 +4,11 @@
 # file is included after them.
 .PHONY: cts global-route route eco final views stage-slack congestion leakage backend
 
-backend: final views stage-slack leakage
+backend: final views stage-slack congestion leakage
 cts: $(foreach revision,$(REVISIONS),build/$(revision)/4_cts.odb)
 global-route: $(foreach revision,$(REVISIONS),build/$(revision)/5_1_grt.odb)
 route: $(foreach revision,$(REVISIONS),build/$(revision)/5_2_route.odb)
-eco: $(foreach revision,$(REVISIONS),build/$(revision)/5_7_eco.odb)
+eco: $(foreach revision,$(REVISIONS),build/$(revision)/5_4_eco.odb)
 final: $(foreach revision,$(REVISIONS),build/$(revision)/6_final.odb build/$(revision)/6_final.gds)
 stage-slack: $(foreach revision,$(REVISIONS),build/$(revision)/stage_slack.rpt)
 leakage: $(foreach revision,$(REVISIONS),build/$(revision)/leakage_tt.rpt)
@@ -29,35 +29,28 @@ define corner_view
 		> build/$(2)/views_$(1)_$(3).log 2>&1 || { tail -30 build/$(2)/views_$(1)_$(3).log; exit 1; }
 endef
 
-# $(call eco_rules,REVISION,ROUND,INPUT,OUTPUT,TAG[,HOLD_MARGIN]) runs one
-# round of the routed timing ECO.
+# $(call eco_rules,REVISION,ROUND,INPUT,OUTPUT,TAG) runs one round of the
+# routed ECO. A DRT-1231 stop lists the pin's net, and the round is started
+# again in a new session (flow/eco_apply.tcl).
 define eco_rules
-build/$(1)/$(4).sha: flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/corners.tcl constraints/func.sdc \
+build/$(1)/$(4).sha: flow/eco.tcl flow/eco_apply.tcl flow/corners.tcl constraints/func.sdc \
 		build/$(1)/$(3).odb FORCE
 	$$(stamp)
 build/$(1)/$(4).odb: build/$(1)/$(4).sha
 	@echo "$(1): eco round $(2)"
 	@/usr/bin/time -f "$(1) eco round $(2) %e s" -o build/$(1)/$(5).time \
-		env REV=$(1) REV_DIR=build/$(1) ECO_INPUT=$(3) ECO_TAG=$(5) $(if $(6),ECO_HOLD_MARGIN=$(6)) \
-		QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/eco.tcl \
+		env REV=$(1) REV_DIR=build/$(1) ECO_ROUND=$(2) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/eco.tcl \
 		> build/$(1)/$(5).log 2>&1 || { tail -30 build/$(1)/$(5).log; exit 1; }
-	$$(call route_again,$(1),$(5),eco round $(2) apply,flow/eco_apply.tcl,ECO_INPUT=$(3) ECO_OUTPUT=$(4) ECO_TAG=$(5))
-	@cat build/$(1)/$(5).rpt
-endef
-
-# $(call route_again,REVISION,TAG,TITLE,SCRIPT,ENVIRONMENT) runs a stage that
-# routes changed nets incrementally (flow/eco_route.tcl). A DRT-1231 stop
-# lists the pin's net, and the stage is started again in a new session.
-define route_again
-	@rm -f build/$(1)/$(2)_unroute.txt
+	@rm -f build/$(1)/$(5)_unroute.txt
 	@for attempt in 1 2 3 4 5; do \
-		echo "$(1): $(3) $$attempt"; \
-		env REV=$(1) REV_DIR=build/$(1) $(5) QT_QPA_PLATFORM=offscreen $(OPENROAD) $(4) \
-			> build/$(1)/$(2)_apply.log 2>&1 && break; \
-		if [ $$attempt = 5 ] || ! grep -q "routed again in a new session" build/$(1)/$(2)_apply.log; then \
-			tail -30 build/$(1)/$(2)_apply.log; exit 1; \
+		echo "$(1): eco round $(2) apply $$$$attempt"; \
+		env REV=$(1) REV_DIR=build/$(1) ECO_ROUND=$(2) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/eco_apply.tcl \
+			> build/$(1)/$(5)_apply.log 2>&1 && break; \
+		if [ $$$$attempt = 5 ] || ! grep -q "routed again in a new session" build/$(1)/$(5)_apply.log; then \
+			tail -30 build/$(1)/$(5)_apply.log; exit 1; \
 		fi; \
 	done
+	@cat build/$(1)/$(5).rpt
 endef
 
 define backend_rules
@@ -90,7 +83,7 @@ build/$(1)/5_2_route.odb: build/$(1)/5_2_route.sha
 	$$(call run,detail_route,$(1))
 	@cat build/$(1)/route.rpt
 
-build/$(1)/6_final.sha: flow/final.tcl flow/corners.tcl constraints/func.sdc build/$(1)/5_7_eco.odb FORCE
+build/$(1)/6_final.sha: flow/final.tcl flow/corners.tcl constraints/func.sdc build/$(1)/5_4_eco.odb FORCE
 	$$(stamp)
 build/$(1)/6_final.odb: build/$(1)/6_final.sha
 	$$(call run,final,$(1))
@@ -150,10 +143,6 @@ build/$(1)/tx_scheduler_$(1)_ff.spef: build/$(1)/6_final.odb
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call backend_rules,$(revision))))
 
-# Two rounds of the timing ECO, the second on the first one's routed result:
-# after the detailed route of a full run, and after the functional patch of
-# release 1.3 (flow/eco.mk), which the final stage reads.
+# Two rounds of the ECO, the second on the first one's routed result.
 $(foreach revision,$(REVISIONS),$(eval $(call eco_rules,$(revision),1,5_2_route,5_3_eco,eco)))
 $(foreach revision,$(REVISIONS),$(eval $(call eco_rules,$(revision),2,5_3_eco,5_4_eco,eco2)))
-$(foreach revision,$(REVISIONS),$(eval $(call eco_rules,$(revision),1,5_5_patch,5_6_eco,patch_eco,12.0)))
-$(foreach revision,$(REVISIONS),$(eval $(call eco_rules,$(revision),2,5_6_eco,5_7_eco,patch_eco2,12.0)))

@@ -4,8 +4,9 @@ source flow/corners.tcl
 # The ECO runs twice. The second round starts from the first one's routed
 # result, so that it sees the new cells and the wires that the first round
 # routed again, and takes up what they left (flow/backend.mk).
-set input $::env(ECO_INPUT)
-set tag $::env(ECO_TAG)
+set round $::env(ECO_ROUND)
+set input [dict get {1 5_2_route 2 5_3_eco} $round]
+set tag [dict get {1 eco 2 eco2} $round]
 
 read_db $::env(REV_DIR)/$input.odb
 set block [ord::get_db_block]
@@ -233,11 +234,8 @@ close $buffer_list
 # cells, as many as its miss needs at about 10 ps a cell at FF, where its
 # setup slack at SS leaves twice that room. flow/eco_apply.tcl inserts them.
 # The margin is 10 ps because the ECO route also moves untouched wires: in
-# run r15 a scan_in link went from above 5 ps here to -1.8 ps at SS. After
-# the functional patch it is 12 ps, since sign-off's extraction read 2.5 ps
-# less than this session on the reduced revision's worst hold path, from
-# scan_in[3] to a VF stage 3 scan input (8.0 against 10.5 ps at FF).
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10.0}]
+# run r15 a scan_in link went from above 5 ps here to -1.8 ps at SS.
+set hold_margin 10.0
 set cell_delay 10.0
 set misses {}
 foreach case {held free} {

@@ -1,6 +1,6 @@
 source flow/corners.tcl
 
-read_db $::env(REV_DIR)/5_7_eco.odb
+read_db $::env(REV_DIR)/5_4_eco.odb
 set block [ord::get_db_block]
 set output $::env(REV_DIR)
 

@@ -8,7 +8,6 @@ from tx_scheduler_model import (
     DEFICIT_MIN,
     IDLE,
     IDLE_EXHAUSTED,
-    MINIMUM_FRAME_LENGTH,
     NEXT,
     QUEUE,
     TENANT,
@@ -350,68 +349,6 @@ def test_zero_length_charged_as_64():
     assert scheduler.lengths[queue] == 0
 
 
-# CHARGED LENGTH
-
-CHARGES = [(0, 64), (1, 64), (63, 64), (64, 64), (65, 65), (65535, 65535)]
-
-
-@pytest.mark.parametrize("head, charged", CHARGES)
-def test_short_heads_charged_as_minimum_frame(head, charged):
-    scheduler = Scheduler()
-    queue, sibling, cousin = queue_id(5, 2, 3), queue_id(5, 2, 6), queue_id(5, 9, 0)
-    set_path_quanta(scheduler, queue, 1000)
-
-    # Deficits of 140000, 141000 and 143000 keep every node in its round
-    for difference in (65535, 65535, 8930):
-        scheduler.apply_return(queue, difference)
-    scheduler.apply_return(sibling, 1000)
-    scheduler.apply_return(cousin, 2000)
-    scheduler.doorbell(queue, head, False)
-
-    assert scheduler.select() == (queue, charged)
-    assert path_deficits(scheduler, queue) == (140000 - charged, 141000 - charged, 143000 - charged)
-    assert scheduler.child_state(QUEUE, queue) == CURRENT
-
-    scheduler.apply_return(queue, charged - head)
-    assert path_deficits(scheduler, queue) == (140000 - head, 141000 - head, 143000 - head)
-
-    assert scheduler.select() == (queue, charged)
-    assert path_deficits(scheduler, queue) == (140000 - head - charged, 141000 - head - charged, 143000 - head - charged)
-    assert scheduler.child_state(QUEUE, queue) == CURRENT
-    assert scheduler.lengths[queue] == head
-
-
-@pytest.mark.parametrize("level", LEVELS, ids=LEVEL_NAMES)
-@pytest.mark.parametrize(
-    "head, charged, deficit, moves",
-    [
-        (0, 64, 64, True),
-        (1, 64, 64, True),
-        (63, 64, 64, True),
-        (64, 64, 64, True),
-        (65, 65, 64, True),
-        (1, 64, 65, False),
-        (63, 64, 65, False),
-        (64, 64, 65, False),
-        (65, 65, 65, True),
-        (65, 65, 66, False),
-    ],
-)
-def test_exhausted_at_minimum_frame(level, head, charged, deficit, moves):
-    scheduler = sibling_pair(level, 1000, 1500)
-    first, _ = SIBLINGS[level]
-    scheduler.apply_return(first, deficit)
-    scheduler.doorbell(first, head, False)
-
-    assert scheduler.select() == (first, charged)
-    if moves:
-        assert states(scheduler, level) == (NEXT, CURRENT)
-        assert scheduler.deficits[level][node(level, first)] == deficit - charged + 1000
-    else:
-        assert states(scheduler, level) == (CURRENT, CURRENT)
-        assert scheduler.deficits[level][node(level, first)] == deficit - charged
-
-
 # RETURNS
 
 def test_returns_at_three_levels():
@@ -685,7 +622,7 @@ def test_random_run_keeps_rounds_consistent():
         fifo_words = generator.choice([0, 0, 0, 2, 3, 4])
         doorbell = None
         if generator.random() < 0.4:
-            doorbell = (generator.choice(queues), generator.choice([0, 1, 63, 64, 65, 1500, 9000]), generator.random() < 0.4)
+            doorbell = (generator.choice(queues), generator.choice([0, 64, 1500, 9000]), generator.random() < 0.4)
         ret = None
         if generator.random() < 0.3:
             ret = (generator.choice(queues), generator.randint(-2000, 2000))
@@ -703,7 +640,7 @@ def test_random_run_keeps_rounds_consistent():
             length = scheduler.lengths[picked]
             if doorbell is not None and doorbell[0] == picked:
                 length = doorbell[1]
-            expected = (picked, max(length, MINIMUM_FRAME_LENGTH))
+            expected = (picked, length or 64)
             if doorbell is not None and doorbell[0] == picked and doorbell[2]:
                 expected = None
 

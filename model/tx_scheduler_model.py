@@ -17,7 +17,7 @@ QUANTUM_MAX = (1 << 20) - 1
 LENGTH_MAX = (1 << 16) - 1
 DIFFERENCE_MIN = -(1 << 16)
 DIFFERENCE_MAX = (1 << 16) - 1
-MINIMUM_FRAME_LENGTH = 64
+ZERO_LENGTH_CHARGE = 64
 FIFO_DEPTH = 4
 
 IDLE = "idle"
@@ -170,7 +170,7 @@ class Scheduler:
         )
 
     def charged_length(self, queue_id):
-        return max(self.lengths[queue_id], MINIMUM_FRAME_LENGTH)
+        return self.lengths[queue_id] or ZERO_LENGTH_CHARGE
 
     # SELECTION
     def pick(self):

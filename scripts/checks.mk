@@ -5,22 +5,31 @@ CHECKS_CTS ?= 4_cts
 CHECKS_SPEF ?=
 CHECKS_CHAINS ?= scan_chains.rpt
 CHECKS_SYNTH ?= build/synth
-CHECKS_RTL := build/eco/rtl.list $(sort $(wildcard macros/*.sv))
-CHECKS_DESIGN := design.json $(sort $(wildcard macros/*.sv))
+CHECKS_DESIGN_FILE ?= design.json
+CHECKS_VARIANT ?=
+CHECKS_SOURCES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	$(CHECKS_DESIGN_FILE) 2>/dev/null)
+CHECKS_RTL := $(CHECKS_SOURCES) $(sort $(wildcard macros/*.sv))
+CHECKS_DESIGN := $(CHECKS_DESIGN_FILE) $(sort $(wildcard macros/*.sv))
+
+# A check of a revision reads and writes build/REV, or the ECO's folder
+# build/REV_eco when CHECKS_VARIANT is _eco, and works in build/checks.
+checks_dir = build/$(1)$(CHECKS_VARIANT)
+checks_work = build/checks/$(1)$(CHECKS_VARIANT)
 
 .DELETE_ON_ERROR:
 .PHONY: checks scan-shift reset-xcheck compare-pins compare-release check-vt-mix check-outline check-clocks test-checks FORCE
 
 checks: scan-shift reset-xcheck compare-pins check-vt-mix check-outline check-clocks
 
-scan-shift: $(foreach revision,$(REVISIONS),build/$(revision)/checks/scan_shift.rpt)
-reset-xcheck: build/rtl/checks/reset_xcheck.rpt
-compare-pins: build/reduced/checks/compare_pins.rpt \
-	$(if $(filter 6_final,$(CHECKS_STAGE)),build/reduced/checks/compare_pins_lef.rpt)
-compare-release: $(foreach revision,$(REVISIONS),build/$(revision)/checks/compare_release.rpt)
-check-vt-mix: $(CHECKS_SYNTH)/checks/vt_mix.rpt $(foreach revision,$(REVISIONS),build/$(revision)/checks/vt_mix.rpt)
-check-outline: $(foreach revision,$(REVISIONS),build/$(revision)/checks/outline.rpt)
-check-clocks: $(foreach revision,$(REVISIONS),build/$(revision)/checks/clocks.rpt)
+scan-shift: $(foreach revision,$(REVISIONS),$(call checks_dir,$(revision))/checks/scan_shift.rpt)
+reset-xcheck: $(call checks_dir,rtl)/checks/reset_xcheck.rpt
+compare-pins: $(call checks_dir,reduced)/checks/compare_pins.rpt \
+	$(if $(filter 6_final,$(CHECKS_STAGE)),$(call checks_dir,reduced)/checks/compare_pins_lef.rpt)
+compare-release: $(foreach revision,$(REVISIONS),build/$(revision)_eco/checks/compare_release.rpt)
+check-vt-mix: $(CHECKS_SYNTH)/checks/vt_mix.rpt $(foreach revision,$(REVISIONS),$(call checks_dir,$(revision))/checks/vt_mix.rpt)
+check-outline: $(foreach revision,$(REVISIONS),$(call checks_dir,$(revision))/checks/outline.rpt)
+check-clocks: $(foreach revision,$(REVISIONS),$(call checks_dir,$(revision))/checks/clocks.rpt)
 
 # A report is rebuilt when the content of its inputs changes: its stamp holds
 # their hashes and is rewritten only when they differ.
@@ -42,68 +51,68 @@ endef
 # The netlist and DEF of a stage are written from its database under
 # build/checks, since the flow keeps only the database.
 define checks_views
-build/checks/$(1)/$(CHECKS_STAGE).sha: build/$(1)/$(CHECKS_STAGE).odb FORCE
+$(call checks_work,$(1))/$(CHECKS_STAGE).sha: $(call checks_dir,$(1))/$(CHECKS_STAGE).odb FORCE
 	$$(checks_stamp)
-build/checks/$(1)/$(CHECKS_STAGE).v build/checks/$(1)/$(CHECKS_STAGE).def &: build/checks/$(1)/$(CHECKS_STAGE).sha
-	@printf 'read_db %s\nwrite_verilog %s\nwrite_def %s\n' build/$(1)/$(CHECKS_STAGE).odb \
-		build/checks/$(1)/$(CHECKS_STAGE).v build/checks/$(1)/$(CHECKS_STAGE).def > build/checks/$(1)/export.tcl
-	@openroad -no_init -threads 1 -exit build/checks/$(1)/export.tcl > build/checks/$(1)/export.log 2>&1 \
-		|| { tail -5 build/checks/$(1)/export.log; exit 1; }
+$(call checks_work,$(1))/$(CHECKS_STAGE).v $(call checks_work,$(1))/$(CHECKS_STAGE).def &: $(call checks_work,$(1))/$(CHECKS_STAGE).sha
+	@printf 'read_db %s\nwrite_verilog %s\nwrite_def %s\n' $(call checks_dir,$(1))/$(CHECKS_STAGE).odb \
+		$(call checks_work,$(1))/$(CHECKS_STAGE).v $(call checks_work,$(1))/$(CHECKS_STAGE).def > $(call checks_work,$(1))/export.tcl
+	@openroad -no_init -threads 1 -exit $(call checks_work,$(1))/export.tcl > $(call checks_work,$(1))/export.log 2>&1 \
+		|| { tail -5 $(call checks_work,$(1))/export.log; exit 1; }
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call checks_views,$(revision))))
 
 # CHECKS
 define checks_revision
-build/$(1)/checks/scan_shift.sha: scripts/scan_shift.py $(CHECKS_DESIGN) build/checks/$(1)/$(CHECKS_STAGE).v \
-		build/$(1)/$(CHECKS_CHAINS) FORCE
+$(call checks_dir,$(1))/checks/scan_shift.sha: scripts/scan_shift.py $(CHECKS_DESIGN) $(call checks_work,$(1))/$(CHECKS_STAGE).v \
+		$(call checks_dir,$(1))/$(CHECKS_CHAINS) FORCE
 	$$(checks_stamp)
-build/$(1)/checks/scan_shift.rpt: build/$(1)/checks/scan_shift.sha
-	$$(call checks_run,$(PYTHON) scripts/scan_shift.py build/checks/$(1)/$(CHECKS_STAGE).v \
-		--chains build/$(1)/$(CHECKS_CHAINS) --work build/checks/$(1)/scan_shift)
+$(call checks_dir,$(1))/checks/scan_shift.rpt: $(call checks_dir,$(1))/checks/scan_shift.sha
+	$$(call checks_run,$(PYTHON) scripts/scan_shift.py $(call checks_work,$(1))/$(CHECKS_STAGE).v \
+		--chains $(call checks_dir,$(1))/$(CHECKS_CHAINS) --design $(CHECKS_DESIGN_FILE) --work $(call checks_work,$(1))/scan_shift)
 
-build/$(1)/checks/vt_mix.sha: scripts/check_vt_mix.py scripts/scan_shift.py design.json build/checks/$(1)/$(CHECKS_STAGE).v FORCE
+$(call checks_dir,$(1))/checks/vt_mix.sha: scripts/check_vt_mix.py scripts/scan_shift.py $(CHECKS_DESIGN_FILE) $(call checks_work,$(1))/$(CHECKS_STAGE).v FORCE
 	$$(checks_stamp)
-build/$(1)/checks/vt_mix.rpt: build/$(1)/checks/vt_mix.sha
-	$$(call checks_run,$(PYTHON) scripts/check_vt_mix.py build/checks/$(1)/$(CHECKS_STAGE).v)
+$(call checks_dir,$(1))/checks/vt_mix.rpt: $(call checks_dir,$(1))/checks/vt_mix.sha
+	$$(call checks_run,$(PYTHON) scripts/check_vt_mix.py $(call checks_work,$(1))/$(CHECKS_STAGE).v --design $(CHECKS_DESIGN_FILE))
 
-build/$(1)/checks/outline.sha: scripts/check_outline.py build/checks/$(1)/$(CHECKS_STAGE).def FORCE
+$(call checks_dir,$(1))/checks/outline.sha: scripts/check_outline.py $(call checks_work,$(1))/$(CHECKS_STAGE).def FORCE
 	$$(checks_stamp)
-build/$(1)/checks/outline.rpt: build/$(1)/checks/outline.sha
-	$$(call checks_run,$(PYTHON) scripts/check_outline.py build/checks/$(1)/$(CHECKS_STAGE).def --revision $(1))
+$(call checks_dir,$(1))/checks/outline.rpt: $(call checks_dir,$(1))/checks/outline.sha
+	$$(call checks_run,$(PYTHON) scripts/check_outline.py $(call checks_work,$(1))/$(CHECKS_STAGE).def --revision $(1))
 
-build/$(1)/checks/clocks.sha: scripts/check_clocks.py scripts/check_clocks.tcl constraints/func.sdc constraints/shift.sdc \
-		build/$(1)/$(CHECKS_CTS).odb $(if $(CHECKS_SPEF),build/$(1)/$(CHECKS_SPEF)) FORCE
+$(call checks_dir,$(1))/checks/clocks.sha: scripts/check_clocks.py scripts/check_clocks.tcl constraints/func.sdc constraints/shift.sdc \
+		$(call checks_dir,$(1))/$(CHECKS_CTS).odb $(if $(CHECKS_SPEF),$(call checks_dir,$(1))/$(CHECKS_SPEF)) FORCE
 	$$(checks_stamp)
-build/$(1)/checks/clocks.rpt: build/$(1)/checks/clocks.sha
-	$$(call checks_run,$(PYTHON) scripts/check_clocks.py build/$(1)/$(CHECKS_CTS).odb \
-		$(if $(CHECKS_SPEF),--spef build/$(1)/$(CHECKS_SPEF)) --work build/checks/$(1)/clocks)
+$(call checks_dir,$(1))/checks/clocks.rpt: $(call checks_dir,$(1))/checks/clocks.sha
+	$$(call checks_run,$(PYTHON) scripts/check_clocks.py $(call checks_dir,$(1))/$(CHECKS_CTS).odb \
+		$(if $(CHECKS_SPEF),--spef $(call checks_dir,$(1))/$(CHECKS_SPEF)) --work $(call checks_work,$(1))/clocks)
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call checks_revision,$(revision))))
 
-build/reduced/checks/compare_pins.sha: scripts/compare_pins.py build/checks/base/$(CHECKS_STAGE).def \
-		build/checks/reduced/$(CHECKS_STAGE).def FORCE
+$(call checks_dir,reduced)/checks/compare_pins.sha: scripts/compare_pins.py $(call checks_work,base)/$(CHECKS_STAGE).def \
+		$(call checks_work,reduced)/$(CHECKS_STAGE).def FORCE
 	$(checks_stamp)
-build/reduced/checks/compare_pins.rpt: build/reduced/checks/compare_pins.sha
-	$(call checks_run,$(PYTHON) scripts/compare_pins.py build/checks/base/$(CHECKS_STAGE).def \
-		build/checks/reduced/$(CHECKS_STAGE).def)
+$(call checks_dir,reduced)/checks/compare_pins.rpt: $(call checks_dir,reduced)/checks/compare_pins.sha
+	$(call checks_run,$(PYTHON) scripts/compare_pins.py $(call checks_work,base)/$(CHECKS_STAGE).def \
+		$(call checks_work,reduced)/$(CHECKS_STAGE).def)
 
 # The LEF abstracts are views of the final layouts only.
-build/reduced/checks/compare_pins_lef.sha: scripts/compare_pins.py build/base/tx_scheduler_base.lef \
-		build/reduced/tx_scheduler_reduced.lef FORCE
+$(call checks_dir,reduced)/checks/compare_pins_lef.sha: scripts/compare_pins.py $(call checks_dir,base)/tx_scheduler_base.lef \
+		$(call checks_dir,reduced)/tx_scheduler_reduced.lef FORCE
 	$(checks_stamp)
-build/reduced/checks/compare_pins_lef.rpt: build/reduced/checks/compare_pins_lef.sha
-	$(call checks_run,$(PYTHON) scripts/compare_pins.py build/base/tx_scheduler_base.lef \
-		build/reduced/tx_scheduler_reduced.lef)
+$(call checks_dir,reduced)/checks/compare_pins_lef.rpt: $(call checks_dir,reduced)/checks/compare_pins_lef.sha
+	$(call checks_run,$(PYTHON) scripts/compare_pins.py $(call checks_dir,base)/tx_scheduler_base.lef \
+		$(call checks_dir,reduced)/tx_scheduler_reduced.lef)
 
-build/rtl/checks/reset_xcheck.sha: scripts/reset_xcheck.py tests/reset_xcheck_tb.sv design.json $(CHECKS_RTL) FORCE
+$(call checks_dir,rtl)/checks/reset_xcheck.sha: scripts/reset_xcheck.py tests/reset_xcheck_tb.sv $(CHECKS_DESIGN_FILE) $(CHECKS_RTL) FORCE
 	$(checks_stamp)
-build/rtl/checks/reset_xcheck.rpt: build/rtl/checks/reset_xcheck.sha
-	$(call checks_run,$(PYTHON) scripts/reset_xcheck.py --work build/checks/rtl/reset_xcheck)
+$(call checks_dir,rtl)/checks/reset_xcheck.rpt: $(call checks_dir,rtl)/checks/reset_xcheck.sha
+	$(call checks_run,$(PYTHON) scripts/reset_xcheck.py --design $(CHECKS_DESIGN_FILE) --work $(call checks_work,rtl)/reset_xcheck)
 
-$(CHECKS_SYNTH)/checks/vt_mix.sha: scripts/check_vt_mix.py scripts/scan_shift.py design.json $(CHECKS_SYNTH)/tx_scheduler.v FORCE
+$(CHECKS_SYNTH)/checks/vt_mix.sha: scripts/check_vt_mix.py scripts/scan_shift.py $(CHECKS_DESIGN_FILE) $(CHECKS_SYNTH)/tx_scheduler.v FORCE
 	$(checks_stamp)
 $(CHECKS_SYNTH)/checks/vt_mix.rpt: $(CHECKS_SYNTH)/checks/vt_mix.sha
-	$(call checks_run,$(PYTHON) scripts/check_vt_mix.py $(CHECKS_SYNTH)/tx_scheduler.v)
+	$(call checks_run,$(PYTHON) scripts/check_vt_mix.py $(CHECKS_SYNTH)/tx_scheduler.v --design $(CHECKS_DESIGN_FILE))
 
 # RELEASE 1.1 GRID
 # Release 1.1 is rebuilt from its commit as far as its power grid, which the
@@ -122,21 +131,15 @@ $(RELEASE_DIR)/pdn.done: $(RELEASE_DIR)/Makefile
 	@touch $@
 
 # RELEASE 1.2 PINS
-# Each revision's LEF abstract must keep release 1.2's outline and pins.
-# Release 1.2 is the start of the ECO (flow/eco.mk), and its abstracts are
-# written from its power grid database, where pins and outline are final,
-# by this commit's abstract writer.
-$(START_DIR)/tx_scheduler_%.lef: flow/release_lef.tcl flow/views_lef.tcl $(START_DIR)/final.done
-	env REV=$* REV_DIR=$(START_DIR)/build/$* OUT_DIR=$(START_DIR) openroad -no_init -exit flow/release_lef.tcl \
-		> $(START_DIR)/lef_$*.log 2>&1 || { tail -30 $(START_DIR)/lef_$*.log; exit 1; }
-
+# Each revision's LEF abstract of release 1.3 must keep release 1.2's
+# outline and pins. Both are built in the same tree.
 define release_rules
-build/$(1)/checks/compare_release.sha: scripts/compare_pins.py $(START_DIR)/tx_scheduler_$(1).lef \
-		build/$(1)/tx_scheduler_$(1).lef FORCE
+build/$(1)_eco/checks/compare_release.sha: scripts/compare_pins.py build/$(1)/tx_scheduler_$(1).lef \
+		build/$(1)_eco/tx_scheduler_$(1).lef FORCE
 	$$(checks_stamp)
-build/$(1)/checks/compare_release.rpt: build/$(1)/checks/compare_release.sha
-	$$(call checks_run,$(PYTHON) scripts/compare_pins.py --same-outline $(START_DIR)/tx_scheduler_$(1).lef \
-		build/$(1)/tx_scheduler_$(1).lef)
+build/$(1)_eco/checks/compare_release.rpt: build/$(1)_eco/checks/compare_release.sha
+	$$(call checks_run,$(PYTHON) scripts/compare_pins.py --same-outline build/$(1)/tx_scheduler_$(1).lef \
+		build/$(1)_eco/tx_scheduler_$(1).lef)
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call release_rules,$(revision))))
 

@@ -7,7 +7,6 @@ package tx_scheduler_tb_pkg;
   localparam int DEFICIT_MAX = 2097151;
   localparam int DEFICIT_MIN = -2097152;
   localparam int QUANTUM_MAX = 1048575;
-  localparam int MINIMUM_FRAME_LENGTH = 64;
 
   // child state as {C bit, N bit}
   localparam bit [1:0] IDLE = 2'b00;
@@ -408,7 +407,7 @@ package tx_scheduler_tb_pkg;
       if (queue_state[id] != CURRENT || vf_state[vf] != CURRENT || tenant_state[tenant] != CURRENT)
         error = $sformatf("commit of queue 0x%03h off the current round", id);
 
-      length = queue_length[id] < MINIMUM_FRAME_LENGTH ? MINIMUM_FRAME_LENGTH : queue_length[id];
+      length = queue_length[id] == 0 ? 64 : queue_length[id];
       if (charge(queue_deficit[id], queue_quantum[id], length)) queue_state[id] = NEXT;
       if (charge(vf_deficit[vf], vf_quantum[vf], length)) vf_state[vf] = NEXT;
       if (charge(tenant_deficit[tenant], tenant_quantum[tenant], length)) tenant_state[tenant] = NEXT;

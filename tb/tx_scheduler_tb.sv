@@ -183,7 +183,6 @@ module tx_scheduler_tb;
   int          doorbell_rate = 0;      // percent of cycles a generated doorbell is offered
   int          return_rate = 0;
   int          select_ready_rate = 100;
-  int          select_credit = -1;     // words still to take, or -1 to follow select_ready_rate
   int          traffic_queues[$];
   int          pinned_queues[$];       // never emptied by the generator
   int          empty_percent = 10;
@@ -507,7 +506,7 @@ module tx_scheduler_tb;
         if ((slot == 0 && !s_dv) || (slot == 2 && !s_rv)) last_free_frame = frame;
 
         // selection word and handshake
-        if (s_sv && (s_sd[31:27] != 0 || s_sd[26:11] < MINIMUM_FRAME_LENGTH))
+        if (s_sv && (s_sd[31:27] != 0 || s_sd[26:11] == 0))
           fail($sformatf("malformed selection word 0x%08h", s_sd));
         if (previous_run && previous_select_valid && !previous_select_ready && (!s_sv || s_sd !== previous_select_data))
           fail($sformatf("selection 0x%08h withdrawn or changed before it was taken", previous_select_data));
@@ -569,21 +568,16 @@ module tx_scheduler_tb;
             if (message == "") survivors.push_back(candidates[i]);
             else if (first_message == "") first_message = message;
           end
-          // Keep the states on a failure, so that the sources can still read one.
-          if (survivors.size() == 0) begin
-            fail(first_message);
-          end else begin
-            if (survivors.size() < candidates.size()) begin
-              note($sformatf("%0d of %0d reference states left", survivors.size(), candidates.size()));
-              if (survivors.size() == 1) resolutions++;
-            end
-            candidates = survivors;
+          if (survivors.size() == 0) fail(first_message);
+          if (survivors.size() < candidates.size()) begin
+            note($sformatf("%0d of %0d reference states left", survivors.size(), candidates.size()));
+            if (survivors.size() == 1) resolutions++;
           end
+          candidates = survivors;
         end
 
         if (select_taken) begin
           selections_taken++;
-          if (select_credit > 0) select_credit--;
           recent_selections.push_back(s_sd);
           if (recent_selections.size() > 32) void'(recent_selections.pop_front());
           if (measure_shares) begin
@@ -633,8 +627,7 @@ module tx_scheduler_tb;
       end
 
       // select sink
-      if (select_credit >= 0) next_select_ready = select_credit > 0;
-      else next_select_ready = random.chance(select_ready_rate);
+      next_select_ready = random.chance(select_ready_rate);
       next_scan_in = 8'(random.next());
 
       // Inputs change shortly after the edge, because flops behind clock

@@ -1165,124 +1165,6 @@
     wait_idle();
   endtask
 
-  // CHARGED LENGTH
-  // Take words until the given number of selections has been committed. With
-  // a queue active the FIFO refills at one selection a frame after the
-  // takes, and then holds 4 more selections than were taken.
-  task automatic take_until(input int committed);
-    int guard;
-    select_credit = committed - 4 - select_log.size();
-    if (select_credit < 0) fail("bench: more words taken than wanted");
-    guard = 0;
-    while (select_credit > 0) begin
-      @(cycle_done);
-      if (++guard > 1000) fail("selection words stopped");
-    end
-    wait_frames(6);
-  endtask
-
-  // Queues a and b split at the level under test, and every other node on
-  // their paths is the only active child of its parent, so only that level
-  // orders them. The order lists the selections after a's doorbell: A for a
-  // and B for b, with "+" or "-" where a return of +1 or -1 on a is applied
-  // with the scheduler held by a full FIFO.
-  task automatic charge_case(input int a, input int b, input int head, input int charged, input int preset,
-                             input string order);
-    string expected;
-    string where;
-    int committed;
-    select_log.delete();
-    log_selections = 1;
-    select_credit = 0;
-    if (preset != 0) return_pending.push_back(return_word(a, preset));
-    activate(b, 1500);
-    wait_frames(8);
-    activate(a, head);
-    wait_sources_drained();
-    wait_frames(2);
-
-    expected = "BBBB";
-    committed = 4;
-    for (int i = 0; i < order.len(); i++) begin
-      if (order[i] == "A" || order[i] == "B") begin
-        expected = {expected, order.substr(i, i)};
-        committed++;
-      end else if (order[i] == "+" || order[i] == "-") begin
-        take_until(committed);
-        return_pending.push_back(return_word(a, order[i] == "+" ? 1 : -1));
-        wait_sources_drained();
-        wait_frames(2);
-      end
-    end
-    take_until(committed);
-
-    // drain
-    deactivate(a);
-    deactivate(b);
-    wait_sources_drained();
-    wait_frames(2);
-    select_credit = 4;
-    wait_idle();
-    select_credit = -1;
-    log_selections = 0;
-
-    // order and charged lengths
-    where = $sformatf("queue 0x%03h with head %0d from deficit %0d", a, head, preset);
-    if (select_log.size() != expected.len())
-      fail($sformatf("%s: %0d selections, expected %0d", where, select_log.size(), expected.len()));
-    for (int k = 0; k < expected.len() && k < select_log.size(); k++) begin
-      logic [31:0] word;
-      word = expected[k] == "A" ? selection_word(a, charged) : selection_word(b, 1500);
-      if (select_log[k] !== word)
-        fail($sformatf("%s: selection %0d is %s, expected %s", where, k, describe(select_log[k]), describe(word)));
-    end
-  endtask
-
-  // Node a of each case has quantum 5L and b has 0, so b takes one selection
-  // per round, and a round that follows one ended by a starts with b. From
-  // deficit 0, a moves on its first selection with 4L, then 4 selections end
-  // at exactly 0 and leave 5L, then 5. A return of +1 makes 6 and leaves
-  // 4L+1, and a return of -1 then makes 4. From deficit 64 a head of 63 to
-  // 65 exhausts a on its first selection. From 65 a head of 63 or 64 takes
-  // two, and so does a head of 65 from 66.
-  task automatic test_charge();
-    int heads[13] = '{0, 1, 63, 64, 65, 65535, 63, 64, 65, 63, 64, 65, 65};
-    int charged[13] = '{64, 64, 64, 64, 65, 65535, 64, 64, 65, 64, 64, 65, 65};
-    int presets[13] = '{0, 0, 0, 0, 0, 0, 64, 64, 64, 65, 65, 65, 66};
-    string orders[13] = '{"AB ABAAA BAAAAA + BAAAAAA - BAAAA BAAAAA",
-                          "AB ABAAA BAAAAA + BAAAAAA - BAAAA BAAAAA",
-                          "AB ABAAA BAAAAA + BAAAAAA - BAAAA BAAAAA",
-                          "AB ABAAA BAAAAA + BAAAAAA - BAAAA BAAAAA",
-                          "AB ABAAA BAAAAA + BAAAAAA - BAAAA BAAAAA",
-                          "AB ABAAA BAAAAA + BAAAAAA - BAAAA BAAAAA",
-                          "AB ABAAAA BAAAAA",
-                          "AB ABAAAA BAAAAA",
-                          "AB ABAAAA BAAAAA",
-                          "ABA BAAAAA BAAAAA",
-                          "ABA BAAAAA BAAAAA",
-                          "AB ABAAAA BAAAAA",
-                          "ABA BAAAAA BAAAAA"};
-    start_bench();
-    clear_reload();
-
-    // quanta
-    for (int c = 0; c < 13; c++) begin
-      ring_write(LEVEL_TENANT, c, 5 * charged[c]);
-      ring_write(LEVEL_VF, 14 * 16 + c, 5 * charged[c]);
-      ring_write(LEVEL_QUEUE, queue_id(13, c, 1), 5 * charged[c]);
-    end
-    settle_writes();
-
-    // tenant, VF and queue level
-    for (int c = 0; c < 13; c++)
-      charge_case(queue_id(c, 0, 0), queue_id(15, 0, 0), heads[c], charged[c], presets[c], orders[c]);
-    for (int c = 0; c < 13; c++)
-      charge_case(queue_id(14, c, 0), queue_id(14, 15, 0), heads[c], charged[c], presets[c], orders[c]);
-    for (int c = 0; c < 13; c++)
-      charge_case(queue_id(13, c, 1), queue_id(13, c, 0), heads[c], charged[c], presets[c], orders[c]);
-    expect_reload(0, "at the end");
-  endtask
-
   // RANDOM
   task automatic test_random();
     int universe[$];
@@ -1411,14 +1293,6 @@
     end
   end
 
-  initial begin : charge_run
-    wait (settings_ready);
-    if (test_name == "charge") begin
-      test_charge();
-      finish_run();
-    end
-  end
-
   initial begin : random_run
     wait (settings_ready);
     if (test_name == "random") begin
@@ -1428,5 +1302,5 @@
   end
 
   function automatic bit known_test(string name);
-    return name inside {"workload", "latency", "neighbours", "shares", "resets", "ring", "backpressure", "hazards", "charge", "random"};
+    return name inside {"workload", "latency", "neighbours", "shares", "resets", "ring", "backpressure", "hazards", "random"};
   endfunction

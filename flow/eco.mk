@@ -3,7 +3,7 @@
 # patch changes copied in. The rest of the tree builds release 1.2 in
 # build/REV and is not changed by the ECO. The ECO reads those final
 # layouts and writes its own folders, build/REV_eco. The rules use
-# REVISIONS, RTL, SYNTH, stamp, OPENROAD, PYTHON, PYTHON_KLAYOUT, SIGNOFF and
+# REVISIONS, RTL, stamp, OPENROAD, PYTHON, PYTHON_KLAYOUT, SIGNOFF and
 # view_files from the Makefile and flow/backend.mk.
 ECO_DIR := build/eco
 ECO_SYNTH := $(ECO_DIR)/synth

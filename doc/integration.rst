@@ -18,9 +18,11 @@ layout (``doc/plan.rst``, Functional ECO). The mean ``clk`` arrival at SS
 that sign-off measured differs from release 1.2's by 0.3 ps or less.
 
 The figures below come from release 1.2's layouts (run r40) and their
-views, unless they name run r43, the release run of release 1.3. ``make
-views`` writes release 1.3's views. Both revisions of both releases are
-signed off (SIGNOFF PASS, with and without ``--release``).
+views, unless they name run r44, the release run of release 1.3.1, whose
+layouts equal those of release 1.3. ``make eco-backend`` writes release
+1.3's views in ``build/<revision>_eco``, and ``make views`` writes release
+1.2's in ``build/<revision>``. Both revisions of both releases are signed
+off (SIGNOFF PASS, with and without ``--release``).
 
 Outline
 -------
@@ -290,14 +292,15 @@ neighbour's pins move. What changes for the chip is the outline, the M9
 straps' north end and the ``clk`` arrival above (6 to 10 ps later).
 
 Both r40 layouts pass every sign-off check. The reduced one has 16.5 ps of
-setup slack at SS, the base one 31.4 ps. The r43 layouts of release 1.3
+setup slack at SS, the base one 31.4 ps. The r44 layouts of release 1.3
 pass it too, with 16.4 ps in the reduced one and 29.1 ps in the base one.
 
 Hand-off views
 --------------
 
-``make views`` writes, for each revision under ``build/<revision>``, the
-views named by revision:
+``make eco-backend`` writes release 1.3's views, for each revision under
+``build/<revision>_eco``, named by revision (``make views`` writes
+release 1.2's under ``build/<revision>``):
 
 ============================================  =================================================
 File                                          Contents

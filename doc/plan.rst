@@ -357,7 +357,7 @@ extraction:
 * a load pin with less than 10 ps of hold in either mode gets delay cells,
   where its setup slack leaves twice their delay. After the functional
   patch the margin is 12 ps, since sign-off read up to 2.5 ps less hold
-  than the flow's extraction (runs/closure_r43.rst). They stand at the pin,
+  than the flow's extraction (``flow/settings/eco.tcl``). They stand at the pin,
   and on a bank pin they are ``BUFx2``, since the last of them drives the
   route from outside the bank and its channel.
 
@@ -392,32 +392,55 @@ Release   RTL                                 Reason
           frozen at commit 3e0f5e7            so a head of 1 to 63 bytes is charged 64
 ========  ==================================  ========================================
 
-``rtl/`` keeps the frozen RTL of release 1.2, so that release 1.2 can be
-rebuilt. The patch changes the charged length where the doorbell writes it
-(``commit_unit``) and renames its constant to ``MINIMUM_FRAME_LENGTH``.
-``make eco-rtl`` applies it to a copy in ``build/eco/rtl``, which is the
-design that ``design.json`` names and that synthesis reads. The bench and
-both models (``tb/``, ``model/``) follow release 1.3's rule, and release
-1.2's are kept at its commit.
+Release 1.2 stays buildable in this tree, since release 1.3 is an ECO on
+its layouts. Every file that builds its final layouts and views keeps its
+content of commit a44a81e: ``rtl/``, ``macros/``, ``tb/``, ``model/``,
+``design.json``, ``constraints/``, the flow's scripts and settings in
+``flow/`` (``flow/settings/eco.tcl`` and the ECO's own scripts are new),
+``flow/backend.mk``, the rules for its stages in the ``Makefile``, and
+``signoff/tx_scheduler.toml`` and ``signoff/tx_scheduler_reduced.toml``.
+``make`` builds it in ``build/base`` and ``build/reduced``.
+
+Release 1.3 changes nothing in those files. Its changes are patches in
+``eco/`` that ``make eco-copy`` applies to copies in ``build/eco``:
+
+==================================  ==========================================================
+Patch                               Changes
+==================================  ==========================================================
+``charged_length.patch``            the charged length where ``commit_unit`` writes it, and
+                                    the constant ``MINIMUM_FRAME_LENGTH``
+``charged_length_tests.patch``      the bench's reference model, word check and ``charge``
+                                    case, the Python model and its tests, and a design
+                                    description that names the copies
+``timing_rounds.patch``             the input and output stages of the two timing rounds and
+                                    of the final stage, and the rounds' hold margin, which
+                                    ``flow/settings/eco.tcl`` sets
+==================================  ==========================================================
+
+The ECO's synthesis, bench, model tests, equivalence and rounds read the
+copies. ``signoff/tx_scheduler_eco.toml`` and
+``signoff/tx_scheduler_reduced_eco.toml`` include the same locked limits
+and shared settings as release 1.2's configurations, and name the patched
+design description and the netlist of the patched RTL.
 
 Functional ECO
 ~~~~~~~~~~~~~~
 
 Release 1.3 is release 1.2's routed layout with the logic that the patch
 changes copied in. No stage of release 1.2 before its final layout is run
-again, so its placement, clock trees and pins stay as they are.
+again, so its placement, clock trees and pins stay as they are. The ECO
+reads release 1.2's final layout of each revision, ``build/REV/6_final.odb``,
+and writes its own folder, ``build/REV_eco``.
 
-* Start. ``make start`` rebuilds release 1.2 from its commit (a44a81e) by
-  its own flow in ``build/release_1.2``. Its final layout of each revision
-  is the start database.
 * Changed logic. ``flow/eco_diff.tcl`` flattens both RTLs and proves each
   register, port and macro pin of the patched RTL equal to the same point
   of the old one, each from the points before it. The points left
   unproven are the registers whose next state changed.
 * Cones. ``flow/eco_cone.py`` takes each changed register's fan-in cone
   from the netlist that the frozen synthesis script makes from the patched
-  RTL, which is ``files.synth`` of release 1.3. A cone ends at registers,
-  clock gates, macros and ports, and its buffers are passed through.
+  RTL (``make eco-synth``), which is ``files.synth`` of release 1.3. A cone
+  ends at registers, clock gates, macros and ports, and its buffers are
+  passed through.
 * Patch. ``flow/eco_patch.tcl`` (``make eco-patch``, database
   ``5_5_patch.odb``) finds each register on the cone's edge by name,
   copies the cone's gates, connects the changed registers' D pins to the
@@ -426,14 +449,18 @@ again, so its placement, clock trees and pins stay as they are.
   mean of the pins on their nets and are legalized with every start cell
   locked. The nets of new cells, the nets at the cone's edge and the nets
   that lost a load are routed again incrementally.
-* Then the two rounds of timing ECO above (``5_6_eco``, ``5_7_eco``), fill,
-  extraction and the views.
+* Then two rounds of timing ECO (``5_6_eco``, ``5_7_eco``), fill,
+  extraction and the views, by the patched copies of release 1.2's round
+  and final scripts. The rounds keep 12 ps of hold margin instead of 10,
+  since sign-off's extraction read 2.5 ps less than the flow's on one
+  path after the patch (``runs/closure_r43.rst``).
 
 The block has no spare cells, so the ECO is an all-layer one: new cells
 take free sites in the rows, and the router may use every signal layer.
 At about 50% utilization of the free area there is room beside every
-changed register. ``[frozen]`` in each sign-off configuration holds ports,
-pins, pin order, outline, placement and clock tree to the start database.
+changed register. ``[frozen]`` in each of release 1.3's configurations
+holds ports, pins, pin order, outline, placement and clock tree to
+release 1.2's final layout of the same revision, built in the same run.
 The gates that the patch removes are listed under its ``except``, since
 they are start cells that no longer exist. The ECO's own targets, as
 ``[[goal]]`` entries, allow no start cell to move or change its master.
@@ -443,10 +470,12 @@ Verification
 
 The testbench in ``tb/`` is written from :doc:`interface` alone and holds
 its own reference model. It predicts every selection word and the cycle in
-which ``select_valid`` rises, and runs 12 cases: sustained workload,
+which ``select_valid`` rises, and runs 11 cases: sustained workload,
 latency, neighbouring slots, shares, resets, ring, back-pressure, the review
-hazards, the charged length and three random seeds. The Python model in
-``model/`` follows the same frame order and has its own unit tests.
+hazards and three random seeds. The Python model in ``model/`` follows the
+same frame order and has its own unit tests. Both are release 1.2's.
+Release 1.3's copies (``eco/charged_length_tests.patch``) follow its
+charging rule and add a twelfth case, the charged length.
 
 The charged-length case splits two queues at the queue, VF or tenant level
 and gives one of them a quantum of five charged lengths. The sink takes

@@ -17,24 +17,6 @@ tx_scheduler,setup_slack_ns,0.031368
 tx_scheduler,synth_cells,13941
 tx_scheduler,timed_endpoints,16189
 tx_scheduler,wire_length_um,196300
-tx_scheduler_reduced,bench_cycles_per_doorbell,3
-tx_scheduler_reduced,bench_cycles_per_doorbell_ring_load,3.047
-tx_scheduler_reduced,bench_cycles_per_return,3
-tx_scheduler_reduced,bench_cycles_per_selection,3
-tx_scheduler_reduced,bench_doorbell_to_select_cycles,7
-tx_scheduler_reduced,cell_area_um2,2184.7
-tx_scheduler_reduced,core_area_um2,9433.55
-tx_scheduler_reduced,die_area_um2,9975.34
-tx_scheduler_reduced,excepted_endpoints,176
-tx_scheduler_reduced,exceptions,16
-tx_scheduler_reduced,hold_slack_ns,0.008154
-tx_scheduler_reduced,max_delays_ns,1.12
-tx_scheduler_reduced,period_ns,1.12
-tx_scheduler_reduced,power_mw,140.889
-tx_scheduler_reduced,setup_slack_ns,0.016514
-tx_scheduler_reduced,synth_cells,13941
-tx_scheduler_reduced,timed_endpoints,16189
-tx_scheduler_reduced,wire_length_um,202989
 tx_scheduler_eco,bench_cycles_per_doorbell,3
 tx_scheduler_eco,bench_cycles_per_doorbell_ring_load,3.047
 tx_scheduler_eco,bench_cycles_per_return,3
@@ -53,6 +35,24 @@ tx_scheduler_eco,setup_slack_ns,0.029096
 tx_scheduler_eco,synth_cells,14102
 tx_scheduler_eco,timed_endpoints,16189
 tx_scheduler_eco,wire_length_um,196605
+tx_scheduler_reduced,bench_cycles_per_doorbell,3
+tx_scheduler_reduced,bench_cycles_per_doorbell_ring_load,3.047
+tx_scheduler_reduced,bench_cycles_per_return,3
+tx_scheduler_reduced,bench_cycles_per_selection,3
+tx_scheduler_reduced,bench_doorbell_to_select_cycles,7
+tx_scheduler_reduced,cell_area_um2,2184.7
+tx_scheduler_reduced,core_area_um2,9433.55
+tx_scheduler_reduced,die_area_um2,9975.34
+tx_scheduler_reduced,excepted_endpoints,176
+tx_scheduler_reduced,exceptions,16
+tx_scheduler_reduced,hold_slack_ns,0.008154
+tx_scheduler_reduced,max_delays_ns,1.12
+tx_scheduler_reduced,period_ns,1.12
+tx_scheduler_reduced,power_mw,140.889
+tx_scheduler_reduced,setup_slack_ns,0.016514
+tx_scheduler_reduced,synth_cells,13941
+tx_scheduler_reduced,timed_endpoints,16189
+tx_scheduler_reduced,wire_length_um,202989
 tx_scheduler_reduced_eco,bench_cycles_per_doorbell,3
 tx_scheduler_reduced_eco,bench_cycles_per_doorbell_ring_load,3.047
 tx_scheduler_reduced_eco,bench_cycles_per_return,3

@@ -68,9 +68,9 @@ buffers, area recovery and a later clock at the tenant records).
        ring reset during a handshake can clear the held data while the core
        still sees the request, writing quantum 0 to index 0.
      - medium
-     - Sticky reload flag in the ring node. The core copies the held data in
-       the first cycle that it sees the request, which is at least one
-       ``ring_clk`` period before the node can change it.
+     - Sticky reload flag in the ring node. The core copies the held data
+       once it sees the request, which is at least one ``ring_clk`` period
+       before the node can change it.
      - Bench ``resets``: each reset alone in mid-traffic and in each cycle of
        a ring transfer, at minimum length.
    * - 7

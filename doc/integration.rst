@@ -136,7 +136,9 @@ minimum lengths of the interface specification (section Resets):
 Reset           Minimum low time             A reset of this domain alone
 ==============  ===========================  ============================================
 ``rst_n``       4 ``clk`` cycles (4.48 ns)   clears the scheduling state, pipeline and
-                                             output FIFO and drops a pending ring write;
+                                             output FIFO; keeps a ring write held by the
+                                             ring node for the core to apply after the
+                                             bank clear, unless it applied it before;
                                              holds ``doorbell_ready``, ``return_ready``
                                              and ``select_valid`` at 0 through the
                                              128-cycle bank clear, at most 136 cycles

@@ -43,7 +43,9 @@ Port                 Dir    Width   Clock     Use
 All ``clk`` ports are sampled and driven on the rising edge. A transfer on a
 valid/ready port happens in a cycle in which both are 1. ``select_valid``
 stays 1 and ``select_data`` stays stable until the transfer. The outputs
-depend on no input in the same cycle.
+depend on no input in the same cycle. On the doorbell and return ports, valid
+and data are read only in a cycle in which ready is 1, so an offer that has
+not been taken may change or be withdrawn.
 
 Word formats
 ------------
@@ -168,7 +170,7 @@ Each active node is served in proportion to its quantum among its active
 siblings, in bytes, when every quantum is at least the largest head length
 charged in its subtree. A smaller quantum gives the node one packet per
 round, and its deficit then falls by the difference every round until it
-saturates at -2,097,152. Debt from returns is kept in full, however large.
+saturates at -2,097,152. Debt from returns is kept down to -2,097,152.
 A node that has run into debt (for instance after its quantum was raised)
 regains one quantum per round until its deficit is positive again, and takes
 one packet per round in the meantime.
@@ -287,50 +289,75 @@ forwarded with its hop count decremented by one (modulo 256) in beat 0, so a
 frame for the next node is sent with count 1. Other opcodes, and a write
 quantum with level 3, are forwarded without being taken. Bits of a frame
 that its opcode does not use pass unchanged, and index bits above the
-level's width are ignored. A node re-aligns on
-every start mark: a frame cut short by a new start mark is forwarded as it
-came and is never taken, and the new frame is decoded from its start.
+level's width are ignored. A node re-aligns on every start mark: a frame
+cut short by a new start mark is forwarded short, with its hop count
+decremented like any other, and is never taken, and the new frame is decoded
+from its start.
 
 A taken write is marked accepted in beat 3 only if the holding register was
-free when beat 3 arrived. The ring master retries a frame that comes back
-unaccepted. The holding register is free again once the core has copied the
-write and the four-phase handshake has returned to idle; a write therefore
-occupies it for about 5 ``ring_clk`` cycles plus up to 33 frames of ``clk``.
+free when beat 3 arrived. The master sends the accepted bit as 0 and retries
+a frame that comes back unaccepted.
+
+The holding register is free again once the core has applied the write and
+the four-phase handshake has returned to idle. The core raises its
+acknowledge at the ``clk`` edge that ends the write's slot. The node accepts
+the next write when its beat 3 is sampled at the sixth ``ring_clk`` edge
+after that ``clk`` edge or later (the seventh or later if the acknowledge
+synchroniser resolves late), and refuses it before.
 
 Ring writes in the core
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The core copies the held write in the first ``clk`` cycle in which it sees
-the synchronised request, outside reset and bank clearing. The copy takes the
-first slot in which no operation issues: slot 0 with ``doorbell_valid`` 0,
-slot 1 with no selection starting, or slot 2 with ``return_valid`` 0. After
-32 whole frames without such a slot it takes slot 0 of the next frame, with
-``doorbell_ready`` 0 in that cycle. A write is thus applied at most 33 frames
-(99 cycles) after the copy. The testbench must allow any slot within that
-bound.
+The node raises its request at the ``ring_clk`` edge that samples beat 3,
+and the request passes a two-flop synchroniser into ``clk``. The core copies
+the held write in the cycle that begins at the second or third ``clk`` edge
+after that ``ring_clk`` edge. The copy waits while the core is in reset or
+clearing its banks, and while a write withdrawn by a ring reset still waits
+for its slot.
+
+The write can issue from the cycle after the copy. It takes the first slot in
+which no operation issues: slot 0 with ``doorbell_valid`` 0, slot 1 with no
+selection starting, or slot 2 with ``return_valid`` 0. After 32 frames that
+begin after the copy without such a slot, it takes slot 0 of the next frame,
+with ``doorbell_ready`` 0 in that cycle. A write is thus applied at most 33
+frames (99 cycles) after the copy.
 
 Reload flag
 ~~~~~~~~~~~
 
 The reload flag tells the ring master that quanta may have been lost and must
 be loaded again. It is set by a ring reset, and set while the core is in
-reset or clearing its banks. It is cleared only by a taken clear reload frame
-(outside those times). Reading it does not clear it. A master loads all quanta
-after it has cleared the flag, then reads the flag again: if it reads 1,
-quanta were lost in between and the load is repeated.
+reset or clearing its banks. It is cleared only by a taken clear reload frame.
+Reading it does not clear it. A master loads all quanta after it has cleared
+the flag, then reads the flag again: if it reads 1, quanta were lost in
+between and the load is repeated.
+
+The flag is held on ``ring_clk`` and follows the core's reset and bank clear
+through a two-flop synchroniser. A status read whose beat 3 is sampled at the
+fifth ``ring_clk`` edge after ``rst_n`` falls, or later, reads 1, and one
+sampled at the third edge or earlier reads the flag as it was before. A clear
+reload frame whose beat 3 is sampled at the fourth ``ring_clk`` edge after the
+bank clear ends, or later, clears the flag. One sampled at the second edge or
+earlier comes back accepted but leaves the flag at 1. At the edge between,
+either outcome can occur. A core reset that falls fewer than five ``ring_clk``
+edges before a status read can therefore show only in the next read, as a
+reset just after the read would.
 
 Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous. Each passes through a
 synchroniser: 3 ``clk`` cycles for ``rst_n`` and 2 ``ring_clk`` cycles for
-``ring_rst_n``. The logic behind each is then reset synchronously.
+``ring_rst_n``. The logic behind each is then reset synchronously. The edge
+counts below hold when the first stage samples the new level, and a change
+close to an edge can be seen one edge later.
 
 ==============  =====================  ========================================================
 Reset           Minimum low time       Effect
 ==============  =====================  ========================================================
 ``rst_n``       4 ``clk`` cycles       scheduling state to reset values, pipeline and output
-                                       FIFO emptied, pending ring write dropped, reload flag set
+                                       FIFO emptied, reload flag set, a ring write held by the
+                                       node kept (see Core reset)
 ``ring_rst_n``  4 ``ring_clk`` cycles  ring node cleared: a frame in progress is dropped, the
                                        holding register freed, reload flag set
 ==============  =====================  ========================================================
@@ -342,24 +369,25 @@ Core reset
   synchroniser, the block writes every bank row to zero, which takes 128
   cycles, and then starts frames with slot 0. From ``rst_n`` rising to the
   first ``doorbell_ready`` is at most 136 cycles. The ring node is not reset
-  by ``rst_n``; a write held in it is copied by the core after the clear.
+  by ``rst_n``. A write held in it is applied after the clear, unless the
+  core applied it before the reset. Such a write may be applied again or not.
 
 Ring reset
   From the second ``ring_clk`` edge after ``ring_rst_n`` falls, the node
   neither takes nor forwards beats, and ``ring_out_valid`` is 0, until the
-  first cycle after the synchroniser releases it. After that it drops beats
-  until the next start mark, so a frame whose head was forwarded before the
-  reset ends as a short frame downstream and a frame whose head was lost is
-  never forwarded. The beat sampled at the second edge is still decoded,
-  but its forwarded copy is suppressed. The core is not reset. A write that
-  the core has already copied is still applied.
+  third ``ring_clk`` edge after ``ring_rst_n`` rises, which samples the first
+  beat that the node decodes again. ``ring_out_valid`` can be 1 from the cycle
+  after that edge. From that edge it drops beats until the next start mark,
+  so a frame whose head was forwarded before the reset ends as a short frame
+  downstream and a frame whose head was lost is never forwarded. The beat
+  sampled at the second edge after ``ring_rst_n`` falls is still decoded, but
+  its forwarded copy is suppressed. The core is not reset. A write that the
+  core has already copied is still applied.
 
 Both resets together act as each alone. Either may start in any cycle of a
 ring transfer, and the four-phase handshake returns to idle without a lost or
 repeated handshake: a write held by the node is either applied by the core or
-dropped with the reload flag set. The core applies the same write twice only
-when a core reset fell between its copy and the handshake's end; the second
-copy then rewrites a quantum that the reset cleared.
+dropped with the reload flag set.
 
 Scan
 ----

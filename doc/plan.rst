@@ -143,8 +143,8 @@ Clock         Port          Functional            Shift   Logic
 Only three signals cross between the clocks: the ring write request and its
 held data into ``clk``, the acknowledge back into ``ring_clk``, and the
 core's clearing level into ``ring_clk``. Each control bit passes a two-flop
-synchroniser. The held data is copied in the first ``clk`` cycle that sees
-the request, while it is stable for at least one ``ring_clk`` period.
+synchroniser. The held data is copied once the core sees the request, while
+it is stable for at least one ``ring_clk`` period.
 
 ``rst_n`` passes three flops into ``clk`` and ``ring_rst_n`` two flops into
 ``ring_clk``. The logic behind them is reset synchronously, because ASAP7
